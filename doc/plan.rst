@@ -1,0 +1,220 @@
+Jarrah-ERU plan
+===============
+
+Jarrah-ERU is the PPPoE rewrite slice of the broadband gateway: one flat ASAP7
+block at 1.0 GHz with about 50,000 cells and 12 SRAM macros, eight of them per
+chip. Its ports, registers and frame rules are in the interface specification.
+This note gives the pipeline, the memories, the clocking and the floorplan, with
+the sizes and margins derived.
+
+Pipeline
+--------
+
+One segment enters and one leaves per cycle. The lookup runs once per frame, on
+its first segment, so back-to-back one-segment frames need one key read and one
+context read per cycle. Every stage register moves on one stage enable,
+``advance``, which comes from a register in the egress unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cycles
+     - job
+   * - ingress
+     - ``eru_ingress``
+     - 1
+     - port registers, two-entry skid buffer, holes, spill credits, received
+       byte count
+   * - parser
+     - ``eru_parser``
+     - 2
+     - tags, PPPoE header, PPP protocol, L3 length, fixed-field and length
+       checks, key fields
+   * - hash
+     - ``eru_hash``
+     - 1
+     - CRC-32 of the key message, bucket
+   * - key lookup
+     - ``eru_key_lookup``
+     - 4
+     - address, key SRAM read and capture, (108,100) correction, 4-way compare
+   * - context lookup
+     - ``eru_ctx_lookup``
+     - 3
+     - address, context SRAM read and capture, 4 x (39,32) correction
+   * - header builder
+     - ``eru_header``
+     - 2
+     - outcome and reason, MTU compare, new header bytes, shift
+   * - delay line
+     - ``eru_delay``
+     - 8
+     - holds segments while hash, key and context lookups run
+   * - crossbar
+     - ``eru_xbar``
+     - 2
+     - byte rotation over ``SHIFT_SPAN`` bytes each way, header overlay,
+       residue register
+   * - egress
+     - ``eru_egress``
+     - 1
+     - output queue, port registers, stage enable
+   * - table access
+     - ``eru_table``
+     - 
+     - command copy, initialization sweep, codeword encoding
+   * - AHB slave
+     - ``eru_ahb``
+     - 
+     - registers, command staging, status
+   * - wrappers
+     - ``eru_sram_key``, ``eru_sram_ctx``, ``eru_icg``, ``eru_sync``,
+       ``eru_reset_sync``
+     - 
+     - SRAMs, clock gates, synchronizers
+
+From the ingress port register to the egress port register a first segment
+passes 16 registers: ingress 1, parser 2, hash 1, key 4, context 3, header 2,
+crossbar 2 and egress 1. The delay line holds the segments for the 8 lookup
+cycles between parser and header builder. With ``out_ready`` high, a first
+segment therefore leaves 16 cycles after it was accepted, plus at most 3 cycles
+behind spill segments in the output queue, 19 against the limit of 20.
+
+Stage enable and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``advance`` is a register in the egress unit. It is high when the output queue
+can take what the crossbar may push in the next two cycles. No stall is computed
+and fanned out in the same cycle. Every pipeline register group of about 64
+bits sits behind one clock gate (``eru_icg``) whose enable is ``advance`` or the
+synchronized core reset, so the reset clears the pipeline while ``out_ready`` is
+low. The gates' test enable is ``scan_en``.
+
+Only valid bits and control state take the synchronous reset. Segment data and
+lookup fields carry no reset.
+
+Growth, spill credits and the output queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each frame moves by a shift d of -16 to +16 bytes (upstream -8, or -8 - 4n when
+tags are dropped; downstream 8 + 4m - 4n; 0 for the host). The crossbar keeps a
+residue count r. For a first segment r is 0 and the segment holds 64 + d bytes
+after the rotation. A segment is emitted whenever 64 bytes are available. At a
+last segment the bytes left are emitted, and when they exceed 64, a second
+segment, the spill, follows in the next cycle.
+
+A shrinking frame emits nothing in its first cycle and spills at its end when its
+last segment holds more than -d bytes. A growing frame spills when its last
+segment holds more than 64 - d bytes. A spill collides with the next frame when
+that frame emits in its first cycle. The crossbar then pushes two segments, the
+spill first, into the output queue, which drains one per cycle and absorbs the
+extra segment in the next cycle without a push.
+
+The ingress guards the queue with spill credits. It marks the last segment of
+every frame that can spill at the largest shift (downstream with more than 48
+bytes in the last segment, upstream multi-segment with more than 8). A marked
+segment takes a credit. When none is free, the ingress makes a hole after it
+instead, and the hole takes the spill. The crossbar reports each marked segment
+that passes it, and the egress reports the queue's extra entries. The ingress
+holds the sum of marked segments in flight and extra entries at or below 3
+(``SPILL_CREDITS``). Spills and the free first cycles of shrinking frames cancel
+on mixed traffic, so holes stay rare. Back-to-back 64-byte downstream frames,
+which all grow into two segments, get a hole after each once the credits are
+spent.
+
+Holes and table commands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hole is a slot with no segment: an idle ingress cycle, a spill hole or a forced
+hole. When ``eru_table`` holds a command, the ingress marks the next hole with
+``cmd``. If no hole has come for 16 cycles it forces one. The hole moves in order
+with the frames. ``eru_key_lookup`` carries out a key command when the hole
+reaches its SRAM stage and ``eru_ctx_lookup`` a context command when it reaches
+theirs, and ``eru_ctx_lookup`` signals ``cmd_done`` when the hole leaves. Each key
+word and each context is written in one cycle.
+
+SRAM reads
+~~~~~~~~~~
+
+An SRAM read is issued once per slot, when the slot enters the SRAM stage. Its
+data are captured in the following cycle, whatever ``advance`` does, into a
+two-entry capture buffer next to the macro, which the pipeline drains. The macro
+model drives X when not enabled, and nothing reads it then.
+
+Crossbar
+~~~~~~~~
+
+Output byte j takes the residue byte j when j < r, the new header byte j in a
+first segment when j is below the new header length, and otherwise the rotated
+input byte (j - d) mod 64. The rotation offers 2 x ``SHIFT_SPAN`` + 1 choices
+to each output byte, so the crossbar's size grows with the span. The residue loop
+holds only counts: r and the empty count give the next r and whether a spill
+follows. The decoded byte selects are registered and copied for each group of 8
+output bytes.
+
+``SHIFT_SPAN`` is set from the first synthesis (runs/).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - organisation
+   * - key
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - way w in column w; bucket bit 8 picks the depth, bits 7:0 address
+   * - context
+     - ``fakeram7_2048x39``
+     - 4
+     - 20.33 x 166.6
+     - word k of every context in macro k
+
+The macros have a typical Liberty view only, so timing through them carries a
+10% derate and is an estimate. Their pins are on M4 along the left edge.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` clocks everything but the AHB slave. Table access from AHB is
+indirect. The command's fields (``*_xing`` registers) are copied at the command
+write and held while the command is pending. A toggle crosses through a two-flop
+synchronizer, and the core copies the fields into its own registers when the
+toggle arrives, so a copied command always finishes both writes. Completion and
+read data return the same way.
+
+The AHB-side crossing registers and the synchronizers on that side are reset by
+the core reset as seen in the ``clk_ahb`` domain, never by ``ahb_hresetn``, so
+an AHB reset leaves the handshake alone and cannot make the core act on cleared
+fields.
+
+``rst_core_n`` enters each domain through ``eru_reset_sync``: two flops with
+asynchronous assertion and clocked release, then two plain flops, so that the
+logic behind sees a reset whose assertion is clocked too. The first two flops
+are off the scan chains and are bypassed while ``scan_mode`` is 1. Every other
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one.
+
+Minimum core reset: the reset takes 4 ``clk_core`` cycles to reach the pipeline
+and 1 more to clear it with the clock gates open, and 4 ``clk_ahb`` cycles to
+reach the AHB side, where it must act before the core leaves reset. 16 core
+cycles and 8 AHB cycles leave twice that.
+
+Floorplan
+---------
+
+First cut: the architecture's 193 x 387 um core, a rectangle twice as tall as
+wide, fixed at RTL freeze from the measured cell area at 46% starting
+utilization. All twelve macros stand in one band along the south edge, in
+mirrored pairs whose pins face a shared channel of at least 6 um. The datapath
+fills the north part, ingress pins on the west edge and egress pins on the east
+edge in byte order, AHB pins on the north edge west of the 25 x 25 um keep-out in
+the northeast corner.
