@@ -58,7 +58,7 @@ package eru_pkg;
     logic         key_ecc_bad;
     logic [10:0]  ctx_index;     // context used: key's for upstream, in_ctx for downstream
     logic         ctx_ecc_bad;
-    logic [127:0] context;       // corrected context, bit map in the interface specification
+    logic [127:0] ctx_data;      // corrected context, bit map in the interface specification
   } look_t;
 
   // Data path slot with the frame's side information.
