@@ -23,21 +23,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ahb", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ahb",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "eru_tb",
-    "files": ["model/eru_model_pkg.sv", "tb/eru_tb.sv"],
+    "files": [
+      "model/eru_model_pkg.sv",
+      "tb/eru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=alternating",
       "+test=stalls +seed=3",
       "+test=exceptions",
       "+test=tables",
@@ -45,14 +65,32 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=model",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/eru_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/eru_func.sdc"]},
-  "goal": {"figure": "bench_segment_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Kemnitz, Test und Verlässlichkeit, H4"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/eru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_segment_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Kemnitz, Test und Verlässlichkeit, H4"
+    ]
+  }
 }

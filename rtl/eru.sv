@@ -2,7 +2,7 @@
 module eru
   import eru_pkg::*;
 #(
-  parameter int SHIFT_SPAN = 24
+  parameter int SHIFT_SPAN = 16
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
