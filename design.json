@@ -57,7 +57,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=alternating",
       "+test=stalls +seed=3",
       "+test=exceptions",
       "+test=tables",

@@ -95,3 +95,37 @@ A second set of cases (R1 to R4) came from a later reading of the plan.
      - minor
      - Required-length check with its own reason code.
      - bench ``test=exceptions``
+   * - R1
+     - A key write is pending and ``ahb_hresetn`` falls while the core runs; the
+       cleared AHB fields could reach the key SRAM with fresh check bits.
+     - serious
+     - The AHB-side crossing registers and synchronizers are reset only by the
+       core reset; the core copies the fields when the toggle arrives and
+       finishes both writes.
+     - bench ``test=reset_ahb`` (an AHB reset in every ``clk_ahb`` cycle of a
+       pending command, with read-back)
+   * - R2
+     - The reset synchronizers assert asynchronously into running logic; a
+       response flop and a status flop could see the core reset in different
+       cycles.
+     - serious
+     - Two plain flops follow each reset synchronizer, so assertion is clocked
+       too; the minimum core reset counts their cycles.
+     - bench ``test=reset_core`` (reset falling just before the address and data
+       edges of a command write); the netlist structure in sign-off's crossing
+       check
+   * - R3
+     - Fixed growth holes keep mixed traffic below 99.5 segments per 100 cycles,
+       and alternating 72-byte upstream and 64-byte downstream frames at 75.
+     - serious
+     - Spill credits and a six-entry output queue take spills into the free
+       first cycles of shrinking frames; holes only when the credits are spent.
+     - bench ``test=workload`` (99.70); the alternating case reaches 85.72 and is
+       a listed miss (``make check-alternating``)
+   * - R4
+     - 2,048 sessions hashed at random leave about 20% without a way.
+     - serious
+     - Software picks a session ID whose bucket has a free way; the bucket bits
+       depend on the session ID with rank 9, so every bucket is reachable.
+     - bench ``test=model`` (every bucket reached by session ID alone) and
+       ``test=tables`` (2,048 sessions placed so, all found)

@@ -35,18 +35,20 @@ Core reset
 8 ``clk_ahb`` cycles (20 ns with both clocks at speed). Shorter pulses have an
 undefined effect. While it is low, and until the table initialization has ended:
 
-- ``in_ready`` is low and ``out_valid`` falls within 4 ``clk_core`` cycles of the
-  assertion. Every frame in flight is discarded, including one that has partly
+- ``in_ready`` and ``out_valid`` are low from the fourth ``clk_core`` edge after
+  ``rst_core_n`` falls. Every frame in flight is discarded, including one that has partly
   left on the egress bus. The receiver of the egress bus must be reset with the
   slice.
-- The AHB-Lite slave keeps running. ``STATUS.READY`` reads 0 and every command
-  write is refused. A command that was pending is dropped, ``STATUS.PENDING``
+- The AHB-Lite slave keeps running. From the fourth ``clk_ahb`` edge after
+  ``rst_core_n`` falls, ``STATUS.READY`` reads 0 and every command write is
+  refused. A command accepted before then ends as carried out or as aborted. A command that was pending is dropped, ``STATUS.PENDING``
   clears and ``STATUS.ABORTED`` is set. Such a command may or may not have been
   applied.
 
 After ``rst_core_n`` rises the core leaves reset within 6 ``clk_core`` cycles and
 then writes the all-zero codeword to every key and context word (the table
-initialization, 2,048 cycles). ``in_ready`` rises when it ends, and
+initialization, 2,048 cycles). ``in_ready`` rises when it ends, between 2,048
+and 2,056 ``clk_core`` cycles after ``rst_core_n`` rises, and
 ``STATUS.READY`` rises at most 8 ``clk_ahb`` cycles later. After initialization
 every key is invalid and every context has action 0, so every upstream frame
 goes to the host as an unknown session and every downstream frame as disabled.
@@ -197,7 +199,9 @@ IPv6 payload length (bytes 4 and 5) plus 40. It is 17 bits wide.
 The required length R is the end of the last field that the parser reads:
 14 plus 4 for each tag found; for an upstream frame with EtherType 0x8864, the
 PPP protocol's end (p + 8); for an IP frame, the end of the L3 length field (L3
-start plus 4 for IPv4, plus 6 for IPv6). A frame shorter than R is too short.
+start plus 4 for IPv4, plus 6 for IPv6). An upstream frame is an IP frame when its
+EtherType is 0x8864 and its PPP protocol 0x0021 or 0x0057, whatever its version
+and code. A frame shorter than R is too short.
 Only a one-segment frame can be too short, because R never exceeds 36. Bytes past
 the end of a frame never change the outcome.
 
@@ -393,7 +397,9 @@ The slave answers every transfer with zero wait states. Only word transfers
 (``ahb_hsize`` = 2) are supported: any other size gets an ERROR response and has
 no effect. ``ahb_haddr`` bits 1:0 are ignored. An ERROR response takes the two
 cycles that AHB-Lite prescribes. Addresses not in the map read as 0 and ignore
-writes, with an OKAY response.
+writes, with an OKAY response, and so do writes to read-only registers. A
+command write in whose data phase ``ahb_hresetn`` is low may or may not be
+accepted, and ``STATUS.PENDING`` shows which.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +506,10 @@ Throughput and latency
 ----------------------
 
 The slice takes one segment and one lookup per cycle. With ``out_ready`` held
-high, the first segment of a frame leaves at most 20 cycles after it was
-accepted. The ingress lowers ``in_ready`` for one cycle after the last segment of
+high from 20 cycles before a first segment is accepted until it leaves, it leaves
+at most 20 cycles after it was accepted. An upstream frame's first output segment
+needs its second input segment, so a pause of the source between them adds to
+that frame's latency. The ingress lowers ``in_ready`` for one cycle after the last segment of
 a downstream frame that may grow into an extra segment when the room for such
 segments at the egress is spoken for, for a table command, and while the
 pipeline is stalled by ``out_ready``.
