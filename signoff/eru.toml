@@ -47,3 +47,8 @@ reason = "command fields and read data held stable from before their toggle flip
 
 [power]
 mode = "func"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word transfers are supported, so the byte address bits are ignored, and a sequential transfer is handled as a non-sequential one"

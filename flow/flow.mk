@@ -1,0 +1,73 @@
+include tools/tools.mk
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_common.sdc
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/keepout.tcl flow/scan_swap.tcl flow/io_pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl
+STAGE_TIMES := $(FLOW_DIR)/reports/stage_times.txt
+
+# Runs one step with its log, notes its wall time, and shows the log's end if it fails.
+define timed
+	@mkdir -p $(FLOW_DIR)/reports
+	@start=$$(date +%s); \
+	$(2) > $(3) 2>&1 || { tail -30 $(3); echo "$(1) failed, see $(3)"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+endef
+
+.PHONY: synth floorplan place image early check-floorplan check-floorplan-test clean-flow
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/eru.synth.v
+
+$(SYNTH_DIR)/eru.synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call timed,synth,$(SYNTH) $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports constraints/eru_func.sdc $(RTL_FILES),$(SYNTH_DIR)/synth.log)
+
+# FLOORPLAN, PINS, TAPS, GRID AND SCAN FLOPS
+floorplan: $(FLOW_DIR)/2_floorplan.def
+
+$(FLOW_DIR)/2_floorplan.def: $(SYNTH_DIR)/eru.synth.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS)
+	$(call timed,floorplan,$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+
+# PLACEMENT, SCAN CHAINS AND REPAIR
+place: $(FLOW_DIR)/3_place.def
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.def $(PLACE_SCRIPTS)
+	$(call timed,place,$(PNR) flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	grep -E "GPL-1019|GPL-0047" $(FLOW_DIR)/3_place.log > $(FLOW_DIR)/reports/3_place_overflow.rpt
+
+# PICTURE
+image: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen ERU_DEF=$< ERU_IMAGE=$@ $(OPENROAD) -exit -no_init flow/image.tcl > $(FLOW_DIR)/$*_image.log 2>&1
+
+# CHECKS
+early: $(FLOW_DIR)/3_place.def
+	signoff run signoff/eru.toml --early $< --out $(FLOW_DIR)/early -j 4
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# The check must pass the placed design and reject every case for the reason
+# that the case's '# expect:' line gives.
+check-floorplan-test: check-floorplan
+	@for case in tests/cases/floorplan_*.def; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(PYTHON) scripts/check_floorplan.py $$case > $(FLOW_DIR)/case.log 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(FLOW_DIR)/case.log; then \
+	    cat $(FLOW_DIR)/case.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,98 @@
+# PATHS
+set kit $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+set report_dir build/flow/reports
+set synth_netlist build/synth/eru.synth.v
+set func_sdc constraints/eru_func.sdc
+set threads 4
+
+# LIBRARIES
+set vt_flavours {LVT RVT SLVT}
+# SLVT cells stay at or below this share, for the slice's leakage.
+set max_slvt_percent 28.0
+set macro_masters {fakeram_256x128 fakeram7_2048x39}
+set lef_files [list \
+  $kit/lef/asap7_tech_1x_201209.lef \
+  $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $kit/lef/fakeram_256x128.lef \
+  $kit/lef/fakeram7_2048x39.lef]
+foreach {corner tag} {slow SS fast FF} {
+  set corner_libs($corner) {}
+  foreach vt $vt_flavours {
+    lappend corner_libs($corner) \
+      $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The SRAMs have a typical view only, which stands in at both corners.
+  lappend corner_libs($corner) $kit/lib/NLDM/fakeram_256x128.lib $kit/lib/NLDM/fakeram7_2048x39.lib
+}
+# Repairs may size the scan flops and clock gates, but never bring in flops
+# without a scan twin, falling-edge flops or latches.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*}
+
+# FLOORPLAN
+# Core from the measured cell area at the starting utilization; re-derive both at RTL freeze.
+set core_width 193.0
+set core_height 387.0
+set core_margin 1.08
+set site asap7sc7p5t
+set target_utilization 46.0
+set utilization_tolerance 4.0
+
+# KEEP-OUT
+# Process monitor in the northeast corner of the block.
+set keepout_size 25.0
+set keepout_layers {M1 M2 M3 M4}
+
+# MACROS
+set key_master fakeram_256x128
+set ctx_master fakeram7_2048x39
+set key_ways 4
+set key_depths 2
+set ctx_strips 4
+set key_name_pattern {u_key\.g_way\[(\d+)\]\.u_sram\.g_row\[(\d+)\]\.u_macro}
+set ctx_name_pattern {u_ctx\.g_word\[(\d+)\]\.u_sram\.u_macro}
+set min_channel_width 6.0
+set ctx_channel_width 8.0
+set macro_halo 1.08
+
+# PINS
+set side_pin_layer M4
+set north_pin_layer M5
+set pin_edge_gap 2.0
+set ahb_pin_centre 60.0
+set ahb_pin_pitch 0.6
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.7
+set m5_macro_pitch 1.35
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set v6_cut_pitch 0.078
+
+# SCAN
+set scan_chains 40
+set ahb_chain 39
+# About 500 flops a chain. The clk_ahb domain has 506 and only chain 39.
+set max_chain_length 512
+# Synchronizer stages, by register name, that follow each other on a chain:
+# first stage, then the stage it feeds.
+set sync_stage_pairs {sync_meta data_out reset_delay rst_out}
+
+# PLACEMENT
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.35

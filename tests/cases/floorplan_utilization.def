@@ -1,0 +1,11 @@
+# expect: utilization:
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eru ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 195156 389070 ) ;
+COMPONENTS 1 ;
+    - u_only INVx1_ASAP7_75t_R + PLACED ( 100000 300000 ) N ;
+END COMPONENTS
+END DESIGN
