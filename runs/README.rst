@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is at the slow corner with
+5% OCV; before the clock tree it uses ideal clocks, and every figure through the
+SRAMs rests on their typical-only view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - 148e079
+     - synthesis at spans 16, 24, 32
+     - +1, +10, +1 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 8,513 at span 16
+   * - r02
+     - 085c949
+     - detailed placement
+     - +65.0
+     - 0
+     - -3.7 (fast, ideal clocks, not repaired)
+     - 0.099 (placement)
+     - 
+     - 10,937 with taps
