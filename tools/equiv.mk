@@ -1,0 +1,105 @@
+ifndef EQUIV
+include tools/tools.mk
+endif
+
+PYTHON ?= python3
+EQUIV_DIR := build/equiv
+EQUIV_TOP := eru
+EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_SYNTH_NETLIST := build/synth/eru.synth.v
+EQUIV_STAGES := build/synth/stages
+EQUIV_PLACE_DEF := build/flow/3_place.def
+EQUIV_PLACE_NETLIST := build/flow/3_place.v
+EQUIV_FILES := tools/equiv.mk tools/equiv.yaml tools/equiv_netlist.py design.json
+
+# BUDGETS
+# The checker stops itself at the wall budget, and the time-out ends a proof
+# that overruns it, so that every proof is over within ten minutes.
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 540
+EQUIV_TIMEOUT_S := 590
+
+# LIBRARIES
+EQUIV_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT, \
+  $(EQUIV_KIT)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQUIV_KIT)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_KIT)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_KIT)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(EQUIV_KIT)/fakeram_256x128.lib $(EQUIV_KIT)/fakeram7_2048x39.lib
+equiv_comma := ,
+equiv_space := $(subst x,,x x)
+EQUIV_LIB_LIST := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(EQUIV_LIBS)))
+
+# FAULT FOR THE SELF-TEST
+# The gate in front of the crossbar's first output valid flop gets an inverter.
+# An inverted gate in front of a header data flop ended without an answer
+# (exit 2) once the budget was spent, since with no reset named the search
+# found no trace that carries the difference to a port.
+EQUIV_FAULT_REGISTER := u_xbar.s2_older_valid
+
+# One proof in FOLDER: the reference, the synthesis stages and the netlist go to
+# FOLDER/in, and the checker runs in the real folder behind the build link,
+# since it refuses a path through a link and inputs beside its job.
+# $(call equiv_run,FOLDER,REFERENCE_OPTIONS,NETLIST_COMMAND,EXPECTED_EXIT,STAMP)
+define equiv_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) $(2) \
+	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIV_RTL) > $(1)/ref.log 2>&1 \
+	  || { cat $(1)/ref.log; exit 1; }
+	cp -r $(EQUIV_STAGES) $(1)/in/stages
+	$(3)
+	{ echo "input_paths:"; \
+	  echo "  - [in/ref.v, in/ref.v.boxes]"; \
+	  echo "  - [in/net.v, in/ref.v.boxes]"; \
+	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  cat tools/equiv.yaml; } > $(1)/job.yaml
+	@cd $$(readlink -f $(1)) || exit 1; \
+	start=$$(date +%s); \
+	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	verdict=$$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //'); \
+	why=$$($(PYTHON) -c 'import json; print(json.load(open("report.json"))["why"])' 2>/dev/null); \
+	verdict="$$verdict$${why:+, $$why}"; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
+	if [ $$status -ne $(4) ]; then tail -5 run.log; echo "$(1): expected exit $(4)"; exit 1; fi; \
+	echo "$$verdict" > $(5)
+endef
+
+.PHONY: equivalence equivalence-synth equivalence-test
+
+# SYNTHESIZED NETLIST
+# The scan outputs are still tied low here and are compared.
+$(EQUIV_DIR)/synth/proved: $(EQUIV_SYNTH_NETLIST) $(EQUIV_RTL) $(EQUIV_FILES)
+	$(call equiv_run,$(@D),,cp $(EQUIV_SYNTH_NETLIST) $(@D)/in/net.v,0,proved)
+
+equivalence-synth: $(EQUIV_DIR)/synth/proved
+	@echo "synthesized netlist: $$(cat $<)"
+
+# PLACED NETLIST
+# The scan outputs now follow the chains, so they leave the reference and a copy
+# of the netlist. The well taps have no logic pins and leave the copy too.
+$(EQUIV_DIR)/place/proved: $(EQUIV_PLACE_DEF) $(EQUIV_SYNTH_NETLIST) $(EQUIV_RTL) $(EQUIV_FILES) \
+  | $(EQUIV_DIR)/synth/proved
+	@test -f $(EQUIV_PLACE_NETLIST) && test ! $(EQUIV_PLACE_DEF) -nt $(EQUIV_PLACE_NETLIST) \
+	  || { echo "$(EQUIV_PLACE_NETLIST) is missing or older than $(EQUIV_PLACE_DEF)"; exit 1; }
+	$(call equiv_run,$(@D),--remove-port scan_out, \
+	  $(PYTHON) tools/equiv_netlist.py strip $(EQUIV_PLACE_NETLIST) $(@D)/in/net.v --top $(EQUIV_TOP) \
+	    --port scan_out --cell TAPCELL_ASAP7_75t_R,0,proved)
+
+equivalence: equivalence-synth $(EQUIV_DIR)/place/proved
+	@echo "placed netlist: $$(cat $(EQUIV_DIR)/place/proved)"
+
+# SELF-TEST
+# The same job on a copy of the synthesized netlist with one inverted gate must
+# find a difference (exit 1), and neither pass nor end without an answer.
+$(EQUIV_DIR)/fault/refuted: $(EQUIV_SYNTH_NETLIST) $(EQUIV_RTL) $(EQUIV_FILES) | $(EQUIV_DIR)/synth/proved
+	$(call equiv_run,$(@D),, \
+	  $(PYTHON) tools/equiv_netlist.py invert $(EQUIV_SYNTH_NETLIST) $(@D)/in/net.v --top $(EQUIV_TOP) \
+	    --prefix $(EQUIV_FAULT_REGISTER),1,refuted)
+
+equivalence-test: equivalence-synth $(EQUIV_DIR)/fault/refuted
+	@echo "inverted gate: $$(cat $(EQUIV_DIR)/fault/refuted)"
