@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
--include tools/sim.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/eru.toml
@@ -13,10 +14,14 @@ CONFIG := signoff/eru.toml
 
 # FUNCTION CHECKS ON THE SOURCES
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-# CI: SOURCES, FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN
-test: signoff-function place equivalence early check-floorplan-test
+# CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN
+test: signoff-function
+	$(MAKE) place
+	$(MAKE) equivalence equivalence-test
+	$(MAKE) early
+	$(MAKE) check-floorplan-test
 
 # FULL SIGN-OFF
 signoff: place
