@@ -22,6 +22,7 @@ test: signoff-function
 	$(MAKE) equivalence equivalence-test
 	$(MAKE) early
 	$(MAKE) check-floorplan-test
+	$(MAKE) check-scan-test check-xprop-test
 
 # FULL SIGN-OFF
 signoff: place

@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=ahb",
       "+test=model",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=holes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -507,18 +507,27 @@ Throughput and latency
 
 The slice takes one segment and one lookup per cycle. With ``out_ready`` held
 high from 20 cycles before a first segment is accepted until it leaves, it leaves
-at most 20 cycles after it was accepted. An upstream frame's first output segment
-needs its second input segment, so a pause of the source between them adds to
-that frame's latency. The ingress lowers ``in_ready`` for one cycle after the last segment of
-a downstream frame that may grow into an extra segment when the room for such
-segments at the egress is spoken for, for a table command, and while the
-pipeline is stalled by ``out_ready``.
+at most 19 cycles after it was accepted: 16 pipeline stages and at most 3 spill
+segments queued ahead of it. An upstream frame's first output segment needs its
+second input segment, so a pause of the source between them adds to that
+frame's latency.
+
+The ingress lowers ``in_ready`` for one cycle after the last segment of a frame
+that may grow into an extra segment (downstream with more than 48 bytes in its
+last segment, upstream of more than one segment with more than 8) when the three
+spill credits are spoken for, for a table command, and while the pipeline is
+stalled by ``out_ready``. A marked segment keeps its credit for at least 13
+cycles after it was accepted. A stall by ``out_ready`` ends at most 8 cycles after
+``out_ready`` is high again.
+
+While ``out_valid`` is low the other egress outputs are undefined.
 
 Test ports
 ----------
 
 ``scan_en`` and ``scan_mode`` are held at 0 in functional operation.
 ``scan_in[39:0]`` and ``scan_out[39:0]`` are the scan chains, one chain per bit.
-Chain 39 holds the ``clk_ahb`` flops and chains 0 to 38 the ``clk_core`` flops.
+Chain 39 holds the ``clk_ahb`` flops and chains 0 to 38 the ``clk_core`` flops,
+at most 512 flops each.
 The reset synchronizers are off the chains and are bypassed while ``scan_mode`` is
 1.

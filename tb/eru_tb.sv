@@ -18,6 +18,10 @@ module eru_tb;
   bit      random_phase = 0;       // inputs driven at random before the first reset
 
   localparam int LATENCY_LIMIT = 20;
+  localparam int PIPELINE_CYCLES = 16;     // first segment from ingress to egress port register
+  localparam int SPILL_CREDITS = 3;
+  // A marked segment passes 13 stage registers before the crossbar can report it, so it keeps its credit that long.
+  localparam int CREDIT_HOLD_CYCLES = 13;
   localparam int OUT_VALID_FALL_CYCLES = 4;
   localparam int INIT_CYCLES = 2048;
   localparam int LEAVE_RESET_CYCLES = 6;
@@ -243,9 +247,19 @@ module eru_tb;
   int      in_drop_pct = 0;
   int      in_gap_left = 0;
   int      frame_ids = 0;
+  int      gap_after [int];        // idle cycles the source keeps after a frame, by frame id
+
+  // ADMISSION LOG
+  bit      admission_log_on = 0;
+  int      accept_edge [$];        // clk_core edge of each segment taken while logging
+  frame_in accept_frame [$];
+  bit      accept_last [$];
+  bit      ready_at_edge [int];    // in_ready as the edge of that number samples it
+  int      ready_low_edge [$];     // out_ready low at these edges while logging
 
   // EGRESS SINK
-  int      out_mode = 0;           // 0 high, 1 random, 2 held low, 3 bursts
+  int      out_mode = 0;           // 0 high, 1 random, 2 held low, 3 bursts, 4 low at the edges in out_low_at
+  bit      out_low_at [int];
   int      out_ready_pct = 50;
   int      out_burst_left = 0;
   int      last_ready_low_cycle = -1000;
@@ -268,6 +282,7 @@ module eru_tb;
   int      reason_count [16];
   int      max_latency = 0;
   int      max_latency_after_stall = 0;   // out_ready high from acceptance on, low shortly before
+  int      window_latency = 0;            // as max_latency, since the bench last cleared it
 
   function automatic int segment_count(int length);
     return (length + 63) / 64;
@@ -287,10 +302,16 @@ module eru_tb;
       expect_q.push_back(entry);
     end
     in_segment++;
+    if (admission_log_on) begin
+      accept_edge.push_back(core_cycle);
+      accept_frame.push_back(in_frame);
+      accept_last.push_back(in_segment == in_segments);
+    end
     if (in_segment == in_segments) begin
       in_active = 0;
       in_segment = 0;
       in_gap_left = chance(in_gap_pct) ? $urandom_range(4, 1) : 0;
+      if (gap_after.exists(in_frame.id)) in_gap_left = gap_after[in_frame.id];
     end
   endfunction
 
@@ -338,6 +359,7 @@ module eru_tb;
       0: ready = 1;
       1: ready = chance(out_ready_pct);
       2: ready = 0;
+      4: ready = !out_low_at.exists(core_cycle + 1);
       default: begin
         if (out_burst_left == 0) begin
           out_burst_left = $urandom_range(40, 1);
@@ -433,6 +455,7 @@ module eru_tb;
         latency = core_cycle + 1 - expect_q[0].accept_cycle;
         if (last_ready_low_cycle < expect_q[0].accept_cycle - LATENCY_LIMIT) begin
           if (latency > max_latency) max_latency = latency;
+          if (latency > window_latency) window_latency = latency;
           if (latency > LATENCY_LIMIT)
             fail($sformatf("%s: first segment left %0d cycles after acceptance", frame_text(expect_q[0].source),
                            latency));
@@ -499,6 +522,10 @@ module eru_tb;
     drive_out_ready();
     drive_ingress();
     in_fire = in_valid && in_ready === 1'b1;
+    if (admission_log_on) begin
+      ready_at_edge[core_cycle + 1] = in_ready === 1'b1;
+      if (!out_ready) ready_low_edge.push_back(core_cycle + 1);
+    end
     if (out_valid === 1'b1 && out_ready) begin
       if (!core_in_reset) egress_segment();
     end
@@ -2990,6 +3017,198 @@ module eru_tb;
       drain();
     endtask
 
+    // HOLES AND SPILL CREDITS
+    // Downstream frames with more than 48 bytes in the last segment and upstream multi-segment frames with more than
+    // 8 are marked: they could spill at the largest shift of their direction.
+    static function automatic bit spill_marked(frame_in f);
+      int last;
+      last = (f.data.size() - 1) % 64 + 1;
+      return f.dir ? last > 48 : f.data.size() > 64 && last > 8;
+    endfunction
+
+    // out_ready high, no command pending, no frame in flight and the output queue empty.
+    static task automatic settle();
+      out_mode = 0;
+      in_gap_pct = 0;
+      in_hole_pct = 0;
+      in_drop_pct = 0;
+      wait_idle();
+      drain();
+      wait_core(40);
+    endtask
+
+    // Offers the frames from the next edge on, with gaps[i] idle cycles after frame i and out_ready low at the
+    // given edges counted from the first offer, and logs what the ingress takes.
+    static task automatic logged_burst(frame_in frames[$], int gaps[$], int out_low[$] = '{});
+      accept_edge.delete();
+      accept_frame.delete();
+      accept_last.delete();
+      ready_at_edge.delete();
+      ready_low_edge.delete();
+      foreach (frames[i]) if (i < gaps.size() && gaps[i] > 0) gap_after[frames[i].id] = gaps[i];
+      @(posedge clk_core);
+      out_low_at.delete();
+      foreach (out_low[i]) out_low_at[core_cycle + 1 + out_low[i]] = 1;
+      out_mode = out_low.size() > 0 ? 4 : 0;
+      window_latency = 0;
+      admission_log_on = 1;
+      foreach (frames[i]) send(frames[i]);
+      while (in_queue.size() > 0 || in_active) @(negedge clk_core);
+      wait_core(3);
+      admission_log_on = 0;
+      drain();
+      out_mode = 0;
+    endtask
+
+    // Every edge from the first segment to two past the last must find in_ready high, except the edge right after
+    // the last segment of a marked frame that found the spill credits taken.
+    static function automatic void check_holes(string name);
+      int marked;
+      int first;
+      int last;
+      bit expect_low [int];
+      string pattern;
+      string expected;
+      marked = 0;
+      if (accept_edge.size() == 0) begin
+        fail($sformatf("%s: no segment taken", name));
+        return;
+      end
+      first = accept_edge[0];
+      last = accept_edge[$];
+      foreach (accept_edge[i])
+        if (accept_last[i] && spill_marked(accept_frame[i])) begin
+          marked++;
+          if (marked > SPILL_CREDITS) expect_low[accept_edge[i] + 1] = 1;
+        end
+      pattern = "";
+      for (int e = first; e <= last + 2; e++)
+        pattern = {pattern, !ready_at_edge.exists(e) ? "?" : ready_at_edge[e] ? "1" : "0"};
+      for (int e = first + 1; e <= last + 2; e++)
+        if (!ready_at_edge.exists(e) || ready_at_edge[e] == expect_low.exists(e)) begin
+          if (expect_low.exists(e)) expected = "low, for the hole after a marked frame that found the credits taken";
+          else expected = "high";
+          fail($sformatf("%s: in_ready not %s at edge %0d after the first segment (in_ready from the first edge on: %s)",
+                         name, expected, e - first, pattern));
+          return;
+        end
+    endfunction
+
+    // A downstream frame on a forwarding context, so that it grows.
+    static function automatic frame_in down_frame(int length);
+      int index;
+      do index = context_list[$urandom_range(context_list.size() - 1, 0)];
+      while (!contexts[index].action[0]);
+      return downstream_frame(11'(index), 0, length, 0);
+    endfunction
+
+    static function automatic frame_in up_frame(int length);
+      return upstream_frame(sessions[$urandom_range(sessions.size() - 1, 0)], 0, length, 0);
+    endfunction
+
+    // in_ready may fall only right after the last segment of a marked frame or while a stall by out_ready reaches
+    // the ingress, which the latency limit allows 20 cycles. Frames that the latency limit covers must also keep
+    // to the plan's budget of 16 cycles plus 3 behind spill segments.
+    static function automatic void check_recovery(string name);
+      bit after_marked [int];
+      int low_index;
+      int last_low;
+      foreach (accept_edge[i])
+        if (accept_last[i] && spill_marked(accept_frame[i])) after_marked[accept_edge[i] + 1] = 1;
+      low_index = 0;
+      last_low = -LATENCY_LIMIT - 1;
+      for (int e = accept_edge[0] + 1; e <= accept_edge[$] + 2; e++) begin
+        while (low_index < ready_low_edge.size() && ready_low_edge[low_index] <= e) begin
+          last_low = ready_low_edge[low_index];
+          low_index++;
+        end
+        if (!ready_at_edge.exists(e)) begin
+          fail($sformatf("%s: in_ready unknown at edge %0d after the first segment", name, e - accept_edge[0]));
+          return;
+        end
+        if (!ready_at_edge[e] && !after_marked.exists(e) && e - last_low > LATENCY_LIMIT) begin
+          fail($sformatf("%s: in_ready low at edge %0d after the first segment, %0d cycles after out_ready was last low, with no hole or command due",
+                         name, e - accept_edge[0], e - last_low));
+          return;
+        end
+      end
+      if (window_latency > PIPELINE_CYCLES + SPILL_CREDITS)
+        fail($sformatf("%s: a first segment left %0d cycles after acceptance with out_ready high from 20 cycles before, over %0d",
+                       name, window_latency, PIPELINE_CYCLES + SPILL_CREDITS));
+    endfunction
+
+    static task automatic test_holes();
+      frame_in frames [$];
+      int gaps [$];
+      int low [$];
+      int first_marked;
+
+      install_set(8, 16);
+
+      // short bursts from an empty pipeline, over before the first credit can come back
+      for (int kind = 0; kind < 5; kind++) begin
+        settle();
+        gaps.delete();
+        case (kind)
+          0: begin
+            frames = '{down_frame(64), down_frame(64), down_frame(64), down_frame(64), down_frame(64), down_frame(64)};
+            gaps = '{0, 1};
+          end
+          1: frames = '{down_frame(64), down_frame(64), up_frame(64), down_frame(64), down_frame(64)};
+          2: frames = '{down_frame(49), down_frame(48), down_frame(113), up_frame(72), up_frame(73), down_frame(64)};
+          3: frames = '{down_frame(64), down_frame(64), up_frame(137), up_frame(73), down_frame(64)};
+          default: begin
+            frames = '{up_frame(73), up_frame(200), down_frame(64), up_frame(137), down_frame(64)};
+            gaps = '{1};
+          end
+        endcase
+        logged_burst(frames, gaps);
+        first_marked = -1;
+        foreach (accept_edge[i])
+          if (first_marked < 0 && accept_last[i] && spill_marked(accept_frame[i])) first_marked = accept_edge[i];
+        if (accept_edge[$] - first_marked >= CREDIT_HOLD_CYCLES) fail($sformatf("burst %0d outlasts a credit", kind));
+        check_holes($sformatf("burst %0d", kind));
+      end
+
+      // back-to-back 64-byte downstream frames: a hole after each once the credits are spent
+      settle();
+      frames.delete();
+      gaps.delete();
+      for (int i = 0; i < 40; i++) frames.push_back(down_frame(64));
+      logged_burst(frames, gaps);
+      check_holes("back-to-back 64-byte downstream frames");
+
+      // one low out_ready cycle at either phase of the frame pattern, then a pause of two or three cycles of the
+      // source after one of the 16 frames that follow
+      for (int phase = 0; phase < 2; phase++)
+        for (int pause = 0; pause < 32; pause++) begin
+          settle();
+          frames.delete();
+          gaps.delete();
+          for (int i = 0; i < 60; i++) begin
+            frames.push_back(down_frame(64));
+            gaps.push_back(0);
+          end
+          gaps[14 + pause / 2] = 2 + pause % 2;
+          logged_burst(frames, gaps, '{28 + phase});
+          check_recovery($sformatf("out_ready pulse at phase %0d, source pause of %0d cycles after frame %0d",
+                                   phase, gaps[14 + pause / 2], 15 + pause / 2));
+        end
+
+      // stalls that begin right after key and context reads
+      for (int length = 4; length <= 8; length += 2)
+        for (int offset = 0; offset < 12; offset++) begin
+          settle();
+          frames.delete();
+          gaps.delete();
+          low.delete();
+          for (int i = 0; i < 16; i++) frames.push_back(i % 4 == 3 ? down_frame(64) : up_frame(64 + 8 * (i % 3)));
+          for (int e = 0; e < length; e++) low.push_back(12 + offset + e);
+          logged_burst(frames, gaps, low);
+          check_recovery($sformatf("out_ready low for %0d cycles from edge %0d", length, 12 + offset));
+        end
+    endtask
+
     static task automatic finish_run();
       generator_mode = 0;
       changes_on = 0;
@@ -3086,6 +3305,7 @@ module eru_tb;
       "reset_ahb": bench::test_reset_ahb();
       "reset_both": bench::test_reset_both();
       "random": bench::test_random();
+      "holes": bench::test_holes();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     bench::finish_run();
