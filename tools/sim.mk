@@ -6,12 +6,12 @@ SIM_SEED      ?= 1
 SIM_PACKAGES  := rtl/eru_pkg.sv $(wildcard rtl/eru_secded_pkg.sv)
 SIM_RTL       := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS    := $(sort $(wildcard tb/models/*.sv))
-SIM_BENCH     := model/eru_model_pkg.sv $(sort $(wildcard tb/*.sv))
+SIM_BENCH     := model/eru_model_pkg.sv tb/eru_tb.sv
 SIM_CELLS     := $(SIM_DIR)/cells.sv
 SIM_SOURCES   := $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 # The runs of design.json: test name, then its seed when it has one.
-RUNS ?= workload stalls:3 exceptions tables ecc reset_core reset_ahb reset_both ahb model random:7
+RUNS ?= workload stalls:3 exceptions tables ecc reset_core reset_ahb reset_both ahb model random:7 holes
 
 # Behavioural clock gate cell in place of the kit's, for runs outside sign-off, which takes its own from Liberty.
 $(SIM_CELLS):
@@ -72,3 +72,80 @@ sim-poppy sim-poppy-random: $(SIM_DIR)/poppy/sources.f
 	  printf '%-14s %-11s %7.1f s\n' "$$run" "$${verdict:-no verdict}" $$(echo "$$end - $$start" | bc); \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
+
+# FOUR-STATE RESET CHECK
+# The RTL starts from X, takes both resets at their minimum lengths and must drive known control outputs.
+XCHECK_DIR     := $(SIM_DIR)/xcheck
+XCHECK_FLAGS   := --timescale 1ns/1ps --top eru_xcheck_tb --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+XCHECK_BAD_RTL := $(XCHECK_DIR)/no_reset/rtl
+
+# $(1): folder of the RTL, $(2): log
+define xcheck_run
+	mkdir -p $(dir $(2))
+	{ printf '%s\n' $(abspath $(1)/eru_pkg.sv $(1)/eru_secded_pkg.sv); \
+	  ls $(abspath $(1))/*.sv | grep -v -e '/eru_pkg.sv$$' -e '/eru_secded_pkg.sv$$'; \
+	  printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_CELLS) tb/eru_xcheck_tb.sv); } > $(2:.log=.f)
+	poppy sim $(XCHECK_FLAGS) -f $(2:.log=.f) > $(2) 2>&1; echo "exit $$?" >> $(2)
+endef
+
+.PHONY: check-xprop check-xprop-test
+check-xprop: $(SIM_CELLS)
+	$(call xcheck_run,rtl,$(XCHECK_DIR)/rtl.log)
+	@grep -E '^(ERROR|resets|out_host)' $(XCHECK_DIR)/rtl.log | head -12
+	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/rtl.log && grep -qx 'exit 0' $(XCHECK_DIR)/rtl.log \
+	  && echo 'check-xprop: PASS' || (echo 'check-xprop: FAIL, see $(XCHECK_DIR)/rtl.log'; false)
+
+# The same bench on a copy of the RTL whose output valid register has lost its reset must fail.
+check-xprop-test: check-xprop
+	rm -rf $(XCHECK_BAD_RTL) && mkdir -p $(XCHECK_BAD_RTL) && cp rtl/*.sv $(XCHECK_BAD_RTL)/
+	sed -i "/if (rst) begin/,/end else begin/{/port_valid <= 1'b0;/d}" $(XCHECK_BAD_RTL)/eru_egress.sv
+	@test "$$(diff rtl/eru_egress.sv $(XCHECK_BAD_RTL)/eru_egress.sv | grep -c '^<')" = 1 \
+	  || (echo 'check-xprop-test: the reset line to remove was not found'; false)
+	$(call xcheck_run,$(XCHECK_BAD_RTL),$(XCHECK_DIR)/no_reset.log)
+	@grep -E '^ERROR' $(XCHECK_DIR)/no_reset.log | head -3
+	@grep -qx 'XCHECK FAIL' $(XCHECK_DIR)/no_reset.log && ! grep -qx 'exit 0' $(XCHECK_DIR)/no_reset.log \
+	  && echo 'check-xprop-test: PASS (the copy without the reset of port_valid fails)' \
+	  || (echo 'check-xprop-test: FAIL, the copy without a reset was not caught, see $(XCHECK_DIR)/no_reset.log'; false)
+
+# SCAN SHIFT CHECK
+# Shifts a pattern through every chain of the stitched netlist with the kit's cell models and checks each
+# chain's length and data.
+SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_DIR     := $(SIM_DIR)/scan
+SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_FLAGS   := --timescale 1ns/1ps --top eru_scan_tb --build-threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify
+SCAN_BREAK   := 12 200
+
+# The kit's models cover the RVT cells only. The LVT and SLVT cells behave alike, so the copy that is simulated
+# names the RVT cells instead. $(1): netlist, $(2): log
+define scan_run
+	mkdir -p $(dir $(2))
+	test -s $(1) || (echo 'netlist $(1) is missing'; false)
+	test -d $(SCAN_KIT) || (echo 'cell models $(SCAN_KIT) are missing'; false)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2:.log=.v)
+	{ ls $(SCAN_KIT)/asap7sc7p5t_*_RVT_*.v; echo $(SCAN_KIT)/empty.v; \
+	  printf '%s\n' $(abspath $(SIM_MODELS) $(2:.log=.v) tb/eru_scan_tb.sv); } > $(2:.log=.f)
+	{ counts=$$(python3 scripts/scan_domains.py $(1)) && echo "netlist $(1): $$counts" \
+	  && poppy sim $(SCAN_FLAGS) -f $(2:.log=.f) $$counts; } > $(2) 2>&1; echo "exit $$?" >> $(2)
+endef
+
+.PHONY: check-scan check-scan-test
+check-scan:
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/netlist.log)
+	@grep -E '^(ERROR|netlist|chain 39)' $(SCAN_DIR)/netlist.log | head -8
+	@grep -qx 'SCAN PASS' $(SCAN_DIR)/netlist.log && grep -qx 'exit 0' $(SCAN_DIR)/netlist.log \
+	  && echo 'check-scan: PASS' || (echo 'check-scan: FAIL, see $(SCAN_DIR)/netlist.log'; false)
+
+# The same bench on two copies of the netlist with one chain damaged: cut open, and one flop left out.
+check-scan-test: check-scan
+	@for mode in cut skip; do \
+	  python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_DIR)/$$mode.netlist.v $$mode $(SCAN_BREAK) || exit 1; \
+	done
+	$(call scan_run,$(SCAN_DIR)/cut.netlist.v,$(SCAN_DIR)/cut.log)
+	$(call scan_run,$(SCAN_DIR)/skip.netlist.v,$(SCAN_DIR)/skip.log)
+	@failed=0; for mode in cut skip; do \
+	  grep -E '^ERROR' $(SCAN_DIR)/$$mode.log | head -2; \
+	  if grep -qx 'SCAN FAIL' $(SCAN_DIR)/$$mode.log && ! grep -qx 'exit 0' $(SCAN_DIR)/$$mode.log; then \
+	    echo "check-scan-test: the $$mode copy fails as it must"; \
+	  else echo "check-scan-test: the $$mode copy was not caught, see $(SCAN_DIR)/$$mode.log"; failed=1; fi; \
+	done; [ $$failed = 0 ] && echo 'check-scan-test: PASS'
