@@ -25,8 +25,15 @@ test: signoff-function
 	$(MAKE) check-scan-test check-xprop-test
 
 # FULL SIGN-OFF
-signoff: place
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/eru
+# Every check runs even when an earlier one fails; the target fails if any did.
+signoff: final
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/eru || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed check-scan"; \
+	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # OWN CHECKS
 # The alternating growth case runs outside the sign-off bench while it is a listed miss,

@@ -35,3 +35,12 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0.099 (placement)
      - 
      - 10,937 with taps
+   * - r03
+     - b1bc544
+     - testbench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
