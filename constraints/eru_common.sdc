@@ -42,11 +42,3 @@ set core_crossing [get_cells u_table.*_xing*]
 set_max_delay 1000 -ignore_clock_latency -from $core_crossing -to [get_clocks clk_ahb]
 set_false_path -hold -from $core_crossing -to [get_clocks clk_ahb]
 
-# RESET
-# rst_core_n is asynchronous to both clocks and reaches only the asynchronous
-# release flops of the two reset synchronizers, which let it go on their own
-# clock. Its paths are bounded to one core period and their removal is not
-# checked.
-set release_flops [get_cells {u_core_reset.release_* u_core_reset_ahb.release_*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $release_flops
-set_false_path -hold -from [get_ports rst_core_n] -to $release_flops

@@ -16,6 +16,15 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] eru_common.sdc]
 
+# RESET
+# rst_core_n is asynchronous to both clocks and reaches only the asynchronous
+# release flops of the two reset synchronizers, which let it go on their own
+# clock. Its paths are bounded to one core period and their removal is not
+# checked. Shift mode times it as a core input instead, through the bypass.
+set release_flops [get_cells {u_core_reset.release_* u_core_reset_ahb.release_*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $release_flops
+set_false_path -hold -from [get_ports rst_core_n] -to $release_flops
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

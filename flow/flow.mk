@@ -9,6 +9,11 @@ SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/keepout.tcl flow/scan_swap.tcl flow/io_pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/final.tcl
+KLAYOUT ?= klayout
+KIT := $(FLOW_HOME)/platforms/asap7
 STAGE_TIMES := $(FLOW_DIR)/reports/stage_times.txt
 
 # Runs one step with its log, notes its wall time, and shows the log's end if it fails.
@@ -19,7 +24,7 @@ define timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 endef
 
-.PHONY: synth floorplan place image early check-floorplan check-floorplan-test clean-flow
+.PHONY: synth floorplan place cts route gds final image early check-floorplan check-floorplan-test clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/eru.synth.v
@@ -41,6 +46,39 @@ place: $(FLOW_DIR)/3_place.def
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.def $(PLACE_SCRIPTS)
 	$(call timed,place,$(PNR) flow/place.tcl,$(FLOW_DIR)/3_place.log)
 	grep -E "GPL-1019|GPL-0047" $(FLOW_DIR)/3_place.log > $(FLOW_DIR)/reports/3_place_overflow.rpt
+
+# CLOCK TREES, SRAM CLOCKS AND REPAIR
+cts: $(FLOW_DIR)/4_cts.def
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_place.def $(SDC_FILES) $(CTS_SCRIPTS)
+	$(call timed,cts,$(PNR) flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+
+# GLOBAL AND DETAILED ROUTING
+route: $(FLOW_DIR)/5_route.def
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_cts.def $(ROUTE_SCRIPTS)
+	$(call timed,route,$(PNR) flow/route.tcl,$(FLOW_DIR)/5_route.log)
+	grep -E "GRT-|DRT-" $(FLOW_DIR)/5_route.log > $(FLOW_DIR)/reports/5_route_summary.rpt || true
+
+# FILL AND FINAL DATABASE
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.def $(FINAL_SCRIPTS)
+	$(call timed,final,$(PNR) flow/final.tcl,$(FLOW_DIR)/6_final.log)
+
+# GDS
+# The fakeram macros have no layout in the kit and stay empty cells.
+GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+  fakeram7_2048x39.lef,$(KIT)/lef/$(lef))
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	$(call timed,gds,$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd def_file=$< -rd top=eru \
+	  -rd empty="fakeram.*" -rd out=$@,$(FLOW_DIR)/6_final_gds.log)
+
+final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 # PICTURE
 image: $(FLOW_DIR)/3_place.png

@@ -33,7 +33,24 @@ if {[dict size $key_macros] != $key_ways * $key_depths || [dict size $ctx_macros
 # context channels leave.
 set core [$block getCoreArea]
 set band_x [expr {[$core xMin] / double($dbu)}]
-set band_y [expr {[$core yMin] / double($dbu)}]
+# The SRAM pins are reached along M4 tracks, so the band is raised to the
+# first height at which the pins of both masters lie on them.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridY] m4_origin m4_next
+set m4_pitch [expr {$m4_next - $m4_origin}]
+set pin_offsets {}
+foreach master [list $key_master $ctx_master] {
+  set box [lindex [[lindex [[[[ord::get_db] findMaster $master] findMTerm clk] getMPins] 0] getGeometry] 0]
+  lappend pin_offsets [expr {([$box yMin] + [$box yMax]) / 2 % $m4_pitch}]
+}
+if {[llength [lsort -unique $pin_offsets]] != 1} {
+  flow_fail "the SRAM masters' pins are on different M4 grids"
+}
+set band_dbu [$core yMin]
+while {($band_dbu + [lindex $pin_offsets 0] - $m4_origin) % $m4_pitch} {
+  incr band_dbu
+}
+set band_y [expr {$band_dbu / double($dbu)}]
 set band_width [expr {[$core dx] / double($dbu)}]
 set key_channels [expr {$key_ways / 2}]
 set ctx_channels [expr {$ctx_strips / 2}]
@@ -62,7 +79,7 @@ foreach {kind index width} $columns {
   set orient [expr {$column % 2 ? "R0" : "MY"}]
   if {$kind eq "key"} {
     for {set depth 0} {$depth < $key_depths} {incr depth} {
-      set y [expr {$band_y + $depth * $key_height}]
+      set y [expr {$band_y + $depth * ($key_height + $key_depth_gap)}]
       place_macro -macro_name [dict get $key_macros $index,$depth] -location [list $x $y] \
         -orientation $orient -exact
     }

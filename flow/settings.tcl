@@ -4,6 +4,7 @@ set build_dir build/flow
 set report_dir build/flow/reports
 set synth_netlist build/synth/eru.synth.v
 set func_sdc constraints/eru_func.sdc
+set shift_sdc constraints/eru_shift.sdc
 set threads 4
 
 # LIBRARIES
@@ -60,6 +61,9 @@ set ctx_name_pattern {u_ctx\.g_word\[(\d+)\]\.u_sram\.u_macro}
 set min_channel_width 6.0
 set ctx_channel_width 8.0
 set macro_halo 1.08
+# Stacked key macros stand apart by four M4 pitches, because the lowest pin of
+# the upper one is too close to the obstruction of the lower one when they abut.
+set key_depth_gap 0.192
 
 # PINS
 set side_pin_layer M4
@@ -96,3 +100,26 @@ set sync_stage_pairs {sync_meta data_out reset_delay rst_out}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.35
+
+# PORTS AND CLOCK TREE
+set port_buffer BUFx4f_ASAP7_75t_R
+# Clock wires are estimated on M5, where the tree is routed, and not at the
+# platform's mean clock wire.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 50
+# The SRAM clocks lead the registers that feed the SRAM inputs, so the SRAM
+# hold times are met without padding every input.
+set sram_clock_lead 40
+set sram_clock_tolerance 8
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_reach 100
+set sram_tap_charge 0.2
+set hold_margin 5
+
+# ROUTING
+set clock_routing_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.25 M6 0.2 M7 0.25}
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

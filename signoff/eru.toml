@@ -1,10 +1,13 @@
 include = "signoff/eru.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/eru.synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
