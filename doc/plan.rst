@@ -211,10 +211,27 @@ cycles and 8 AHB cycles leave twice that.
 Floorplan
 ---------
 
-First cut: the architecture's 193 x 387 um core, a rectangle twice as tall as
-wide, fixed at RTL freeze from the measured cell area at 46% starting
-utilization. All twelve macros stand in one band along the south edge, in
-mirrored pairs whose pins face a shared channel of at least 6 um. The datapath
-fills the north part, ingress pins on the west edge and egress pins on the east
-edge in byte order, AHB pins on the north edge west of the 25 x 25 um keep-out in
-the northeast corner.
+The outline is a rectangle twice as tall as wide. All twelve macros stand in one
+band along the south edge, in mirrored pairs whose pins face a shared channel
+(14.4 um between key columns, 8.0 um between context strips). The datapath fills
+the north part, ingress pins on the west edge and egress pins on the east edge in
+byte order, AHB pins on the north edge west of the 25 x 25 um keep-out in the
+northeast corner. The keep-out has no rows, cells, pins or M1 to M4 shapes.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the standard-cell area after scan insertion, taps
+included, plus the macro area, over the core less the keep-out. The first cut
+used the plan's 193 x 387 um core, and its floorplan stage (run r02) measured
+47.6%:
+
+- core less keep-out: 193 x 387 - 25 x 25 = 74,066 um2
+- cells, taps and macros: 0.476 x 74,066 = 35,255 um2, of which the macros are
+  24,784 um2
+- core less keep-out at 46%: 35,255 / 0.46 = 76,641 um2, so the core is 77,266 um2
+- a 2:1 rectangle of that area: W = sqrt(77,266 / 2) = 196.6 um, H = 393.1 um
+
+On the placement grid (0.054 um sites, 0.27 um rows) the frozen core is
+196.56 x 393.12 um, 3,640 sites by 1,456 rows. The macro band needs about 172 um
+of width with its channels, so it fits.

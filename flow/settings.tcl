@@ -37,9 +37,10 @@ foreach {corner tag} {slow SS fast FF} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*}
 
 # FLOORPLAN
-# Core from the measured cell area at the starting utilization; re-derive both at RTL freeze.
-set core_width 193.0
-set core_height 387.0
+# Frozen at RTL freeze from the measured cell area at the starting utilization
+# (derivation in the plan): 3,640 sites by 1,456 rows.
+set core_width 196.56
+set core_height 393.12
 set core_margin 1.08
 set site asap7sc7p5t
 set target_utilization 46.0
@@ -120,6 +121,6 @@ set hold_margin 5
 
 # ROUTING
 set clock_routing_layers M4-M7
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.25 M6 0.2 M7 0.25}
+set route_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.25 M6 0.2 M7 0.25}
 set route_threads 8
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
