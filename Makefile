@@ -43,3 +43,9 @@ check-alternating: $(SIM_DIR)/verilator/eru_tb
 	$(SIM_DIR)/verilator/eru_tb +test=alternating +period_ns=1.0 > $(SIM_DIR)/alternating.log 2>&1; \
 	  grep -E '^(FIGURE|ERROR)' $(SIM_DIR)/alternating.log; \
 	  grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/alternating.log | tail -1 | grep -qx 'BENCH PASS'
+
+# PICTURE FOR THE README
+# runs/layout.png is generated from the final layout's picture by this target.
+.PHONY: picture
+picture: $(FLOW_DIR)/6_final.png
+	convert $< -resize 300x runs/layout.png

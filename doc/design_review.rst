@@ -51,8 +51,8 @@ A second set of cases (R1 to R4) came from a later reading of the plan.
      - serious
      - Initialization writes the zero codeword to every word after each core
        reset, with ``in_ready`` low and commands refused.
-     - gate-level runs from random starts; bench ``test=exceptions``
-       (unprovisioned session)
+     - sign-off's gate-level runs from random starts (run r05); bench
+       ``test=exceptions`` (unprovisioned session)
    * - DR6
      - A stall right after an SRAM read lost the read or overwrote the previous
        frame's word.
@@ -83,12 +83,13 @@ A second set of cases (R1 to R4) came from a later reading of the plan.
        buffers at the fast corner.
      - serious
      - SRAM clocks about 40 ps early.
-     - clock-tree run record
+     - run r05 (SRAM clocks lead by 27 to 55 ps at SS; no hold buffer on an SRAM
+       input at FF)
    * - DR11
      - The first-cut cell area (7,000 um2) was too low for 12,000 datapath flops.
      - minor
      - Plan on 9,000 to 9,500 um2 and a core near 193 x 387 um.
-     - first synthesis run record
+     - run r01 (54,256 cells, about 8,500 um2 of standard cells at span 16)
    * - DR12
      - A 20-byte upstream frame has its PPP protocol past its end; a frame under
        8 bytes wraps ``out_empty``.

@@ -44,3 +44,21 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 
      - 
+   * - r04
+     - 07a5a0e
+     - routing and GDS
+     - +160.0 (flow's extraction)
+     - 0
+     - -4.4 (flow's extraction)
+     - 0 after the M3 adjustment
+     - 0 (router)
+     - 
+   * - r05
+     - 56b3078 (first cut)
+     - whole sign-off
+     - +99.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,779

@@ -8,40 +8,51 @@ one flat ASAP7 block at 1.0 GHz with a 512-bit segment bus in and out, 8 key and
 4 context SRAM macros, and an AHB-Lite slave on a 400 MHz fabric clock for table
 maintenance.
 
-<img src="runs/placed.png" width="200" alt="placed block: datapath north, SRAM band south">
+<img src="runs/layout.png" width="200" alt="routed block: datapath north, SRAM band south">
+
+*Routed first-cut layout of run r05: the 512-bit datapath in the north, the twelve SRAMs in the south band.*
 
 ## Targets and results
 
-Figures come from commit 085c949 (RTL with `SHIFT_SPAN` 16), runs r01 and r02 in
-`runs/`, and the testbench runs of `signoff run --only lock,design,bench`.
+Sign-off figures come from run r05, the whole `signoff run` on the routed
+first-cut layout (193 x 387 um core) of commit 56b3078 with the RTL frozen at
+78faa13. The outline has since been frozen at 196.56 x 393.12 um (commit 07a5a0e,
+run r04), where only the flow's own figures exist so far. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 ns, setup at SS with 5% OCV | +65 ps worst slack after placement, ideal clocks | r02 |
-| fabric clock | 2.5 ns | +430 ps after placement | r02 |
-| hold | 8 ps uncertainty, SS and FF | not measured (no clock tree yet) | |
+| core clock setup, SS, 5% OCV | 1.0 ns, 30 ps uncertainty | +99.7 ps worst slack | r05 |
+| hold, FF | 8 ps uncertainty | +9.5 ps worst slack | r05 |
+| shift mode, 10 ns | met | +623 ps setup, +9.5 ps hold | r05 |
+| clock slew at registers, typical | at most 60 ps | 24.8 ps | r05 |
+| port skew | at most 30 ps | 10.8 ps | r05 |
+| static IR drop, SRAMs at 3 and 4 mW | within 2% per rail | 0.46% (estimate: typical SRAM views) | r05 |
+| DRC, LVS, routing | clean | 0 violations; LVS by metal trace only | r05 |
+| top routing layer | M7 | M7 | r05 |
 | segment rate | at least 99.5 per 100 cycles | 99.70 (mixed workload) | bench `test=workload` |
 | lookup rate | at least 99.5 per 100 cycles | 100.00 | bench `test=workload` |
 | first-segment latency | at most 20 cycles | 19 | bench `test=workload` |
 | alternating 72/64-byte traffic | one segment per cycle | 85.72 (listed miss) | `make check-alternating` |
-| cells | about 50,000 | 54,256 synthesized; 60,294 placed plus 9,414 taps | r01, r02 |
-| starting utilization | 46% | 47.6% after floorplan | r02 |
-| SLVT cells | at most 28% | 1.5% | r02 |
-| static IR drop | within 2% per rail | not measured by sign-off yet | |
-| DRC, LVS, routing | clean | not run (placement only) | |
+| cells | about 50,000 | 54,244 synthesized; 69,245 placed | r05 |
+| starting utilization | 46% | 47.6% first cut; 46.7% frozen outline | r02, r04 |
+| SLVT cells | at most 28% | 0.5% | r05 layout, own check |
+| coverage, lines and branches | at least 90% | 97.4%, 99.2% | r05 |
+| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | r05 |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
-design review table, the reference model, the full RTL, the self-checking
-testbench (eleven sign-off runs pass, with coverage and mutants), synthesis and
-the shift span, constraints for both modes, and the flow through placement with
-scan chains on the designed floorplan.
+Closed: the specification (`doc/interface.rst`) and plan (`doc/plan.rst`) with
+the design review table, the reference model, the full RTL (frozen), the
+self-checking testbench with twelve runs, synthesis and the shift span (16),
+constraints for both modes, the flow to GDS with scan chains, clock trees and
+routing, equivalence of the placed netlist, the own checks (floorplan, scan
+shift, four-state reset), and a whole sign-off run in which every check but
+`record` passed.
 
-Open: clock trees, routing, GDS and the whole sign-off run; the hand-off views;
-the RTL freeze and outline derivation; both ECOs. The alternating growth case and
-everything else that is not met stand in `signoff/pending`. The design is not
-signed off.
+Open, as listed in `signoff/pending`: the record of the sign-off figures, which
+the next whole run on the frozen outline writes, and the alternating growth case.
+The whole sign-off on the frozen outline, the hand-off views and both ECOs are
+still to come. The design is not signed off.
 
 ## Building
 
@@ -52,11 +63,14 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make test` is the test command that CI runs: sign-off's lock, design, bench,
   coverage and mutant checks, synthesis, floorplan and placement, equivalence of
   the placed netlist with the RTL, the early sign-off on the placed DEF, and the
-  floorplan check with its bad-input cases.
-- `make signoff` rebuilds the block and runs the whole sign-off.
+  floorplan check, the scan shift simulation and the four-state reset check,
+  each with its bad-input cases.
+- `make signoff` rebuilds the block to GDS, runs the whole sign-off and then
+  the own checks.
 - `make check-alternating` runs the alternating growth case.
 
 Build results go to `build/`, which may be a link to a cache folder.
+`make picture` makes `runs/layout.png` from the final layout (ImageMagick).
 
 ## Layout
 
