@@ -85,3 +85,9 @@ min = 99.5
 [[goal]]
 figure = "bench_first_latency_cycles"
 max = 20
+
+# OUTLINE
+# Frozen at RTL freeze: core 196.56 x 393.12 um with a 1.08 um margin, die 198.72 x 395.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 78552
