@@ -90,8 +90,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/eru.toml --early $< --out $(FLOW_DIR)/early -j 4
 
-check-floorplan: $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $<
+check-floorplan: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $^
 
 # The check must pass the placed design and reject every case for the reason
 # that the case's '# expect:' line gives.

@@ -43,8 +43,10 @@ set core_width 196.56
 set core_height 393.12
 set core_margin 1.08
 set site asap7sc7p5t
+# Starting utilization is read at the floorplan stage and held to the
+# specification's 46% within half a point.
 set target_utilization 46.0
-set utilization_tolerance 4.0
+set utilization_tolerance 0.5
 
 # KEEP-OUT
 # Process monitor in the northeast corner of the block.

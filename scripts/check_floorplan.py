@@ -214,9 +214,9 @@ def check_utilization(design, settings, masters, keepout, failures):
     percent = 100.0 * used / (free / dbu / dbu)
     target = number(settings, "target_utilization")
     tolerance = number(settings, "utilization_tolerance")
-    print(f"utilization {percent:.1f}% of the core less the keep-out (target {target:g} +- {tolerance:g})")
+    print(f"utilization {percent:.2f}% of the core less the keep-out (target {target:g} +- {tolerance:g})")
     if abs(percent - target) > tolerance:
-        failures.append(("utilization", f"{percent:.1f}% is outside {target:g} +- {tolerance:g}%"))
+        failures.append(("utilization", f"{percent:.2f}% is outside {target:g} +- {tolerance:g}%"))
 
 
 def check_keepout(design, masters, sites, keepout, via_layers, failures):
@@ -426,6 +426,7 @@ def main():
         description="Hold a placed DEF and the flow settings to the floorplan and scan targets. "
                     "Each failure prints as 'FAIL check: reason', and any failure exits with 1.")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
     failures = []
@@ -437,7 +438,9 @@ def main():
         size = round(number(settings, "keepout_size") * dbu)
         die = design["die"]
         keepout = (die[2] - size, die[3] - size, die[2], die[3])
-        check_utilization(design, settings, masters, keepout, failures)
+        # Starting utilization is defined after the floorplan, before repair and fill.
+        start = read_def(arguments.floorplan) if arguments.floorplan else design
+        check_utilization(start, settings, masters, keepout, failures)
         check_keepout(design, masters, sites, keepout, via_layers, failures)
         check_pin_sides(design, failures)
         check_macros(design, settings, masters, failures)
