@@ -1,0 +1,137 @@
+Jarrah-ERU integration notes
+============================
+
+Jarrah-ERU is delivered as one hard block, placed eight times on the chip. These
+notes give what the chip top must provide around it. The ports and registers are
+in the interface specification, the views and how they are built in the hand-off
+notes.
+
+Outline and pins
+----------------
+
+The die is 198.72 x 395.28 um with the core 1.08 um inside it. Ingress pins stand
+on the west edge and egress pins on the east edge, in byte order, on M4, with
+``clk_core`` and ``rst_core_n`` at the middle of the west edge. The AHB-Lite
+pins with ``clk_ahb``, the scan ports and the test controls stand on the north
+edge on M5, west of the keep-out. The pin order file gives the edge, order, layer and
+location of every pin, and the top should route to the pins in that order to
+avoid crossings between neighbouring blocks.
+
+The block routes signals on M2 to M7. The top may cross it on M8 and M9 only.
+
+Keep-out for the process monitor
+--------------------------------
+
+A 25 x 25 um square in the northeast corner of the die holds no rows, cells,
+pins or shapes on M1 to M4. The chip's process monitor is placed there by the
+top, and its own wiring may use M1 to M4 inside the square. The block's M5 to M7
+supply straps cross the square, so the monitor must not use those layers. The
+LEF abstract carries the square as an opening in its M1 to M4 obstructions.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal 0.7 V. The grid has M1 and M2
+rails, M5 straps at 2.7 um, M6 straps at 5.4 um and M7 straps at 10.8 um. The
+SRAMs connect from their M4 pins through an M5 macro grid. The supply pins are
+the M7 straps, and the top must connect every one of them from M8, so that no
+strap is fed only from its ends. The static drop inside the block was read with
+every M7 strap as a source. The top's own drop from its bumps to these straps
+comes on top of it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - requirement
+   * - ``clk_core``
+     - 1.0 GHz
+     - jitter and skew to the neighbouring logic within the 30 ps setup
+       uncertainty
+   * - ``clk_ahb``
+     - 400 MHz
+     - asynchronous to ``clk_core``, 75 ps setup uncertainty
+   * - ``rst_core_n``
+     - 
+     - low for at least 16 ``clk_core`` and 8 ``clk_ahb`` cycles, asynchronous
+   * - ``ahb_hresetn``
+     - 
+     - low for at least 2 ``clk_ahb`` cycles, in step with ``clk_ahb``
+
+Each clock enters the block at a single pin and is buffered inside. The block's
+clock insertion delay is in its Liberty models. The top balances its own
+registers against that latency.
+
+``rst_core_n`` passes through a reset synchronizer in each clock domain inside
+the block, so it may come from the chip's reset controller without any timing
+relation to the clocks. An AHB reset never reaches the core.
+
+Port timing
+-----------
+
+Port budgets are given from the mean clock arrival at the block's port
+registers, so the top must deliver inputs and take outputs within these times,
+counted from the clock at the block's clock pin plus the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input budget (max)
+     - output budget (max)
+     - minimum
+   * - ingress
+     - ``clk_core``
+     - 350 ps
+     - 350 ps
+     - 0 ps
+   * - egress
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+     - 0 ps
+   * - AHB-Lite
+     - ``clk_ahb``
+     - 1,250 ps
+     - 1,250 ps
+     - 0 ps
+   * - scan, core chains
+     - ``clk_core``
+     - 300 ps
+     - 300 ps
+     - 0 ps
+   * - scan, chain 39
+     - ``clk_ahb``
+     - 750 ps
+     - 750 ps
+     - 0 ps
+
+Every input is assumed driven by a BUFx2 cell and every output loads 5 fF. Each
+port has a buffer of its own next to its pin.
+
+Table initialization
+--------------------
+
+After ``rst_core_n`` rises the block writes the all-zero codeword to every key
+and context word. This takes 2,048 ``clk_core`` cycles, and ``in_ready`` stays low
+until it ends. ``STATUS.READY`` tells software when tables may be written. Until
+software installs sessions, every upstream frame goes to the host as an unknown
+session and every downstream frame as disabled. The SRAM contents are random at
+power-up and never read before the initialization.
+
+Scan
+----
+
+The block has 40 scan chains of at most 512 flops. Chains 0 to 38 are clocked
+by ``clk_core`` and chain 39 by ``clk_ahb``. ASAP7's scan flop has an inverting
+output, so a chain inverts or not depending on its length, and the tester's
+patterns must allow for it. Shift runs at 100 MHz on both clocks with
+``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset
+synchronizers, so that ``rst_core_n`` drives the flops directly. Both must be 0
+in functional operation. The SRAMs are not on the chains and have no built-in
+self-test.
