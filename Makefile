@@ -44,6 +44,15 @@ check-alternating: $(SIM_DIR)/verilator/eru_tb
 	  grep -E '^(FIGURE|ERROR)' $(SIM_DIR)/alternating.log; \
 	  grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/alternating.log | tail -1 | grep -qx 'BENCH PASS'
 
+# Cycle model of the spill credits: the planned accounting must keep the queue and latency
+# bounds on every pattern, and an accounting that releases on every strip must break them.
+.PHONY: check-credit-model
+check-credit-model:
+	python3 scripts/credit_model.py --design 1 --design 2
+	@if python3 scripts/credit_model.py --design bad > /dev/null; then \
+	  echo "credit model accepted the accounting that releases on every strip"; exit 1; \
+	else echo "credit model rejected the accounting that releases on every strip"; fi
+
 # PICTURE FOR THE README
 # runs/layout.png is generated from the final layout's picture by this target.
 .PHONY: picture
