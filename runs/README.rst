@@ -62,3 +62,12 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0
      - 11,779
+   * - r06
+     - 9e9fd56
+     - alternating traffic: attempt 1 measured, attempt 2 planned (no RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
