@@ -507,18 +507,20 @@ Throughput and latency
 
 The slice takes one segment and one lookup per cycle. With ``out_ready`` held
 high from 20 cycles before a first segment is accepted until it leaves, it leaves
-at most 19 cycles after it was accepted: 16 pipeline stages and at most 3 spill
+at most 20 cycles after it was accepted: 16 pipeline stages and at most 4 spill
 segments queued ahead of it. An upstream frame's first output segment needs its
 second input segment, so a pause of the source between them adds to that
 frame's latency.
 
 The ingress lowers ``in_ready`` for one cycle after the last segment of a frame
 that may grow into an extra segment (downstream with more than 48 bytes in its
-last segment, upstream of more than one segment with more than 8) when the three
+last segment, upstream of more than one segment with more than 8) when the four
 spill credits are spoken for, for a table command, and while the pipeline is
-stalled by ``out_ready``. A marked segment keeps its credit for at least 13
-cycles after it was accepted. A stall by ``out_ready`` ends at most 8 cycles after
-``out_ready`` is high again.
+stalled by ``out_ready``. A marked segment keeps its credit for at least 12
+cycles after it was accepted. The credit returns after 12 cycles when the
+segment right behind the marked one starts a rewritten upstream frame of more
+than one segment, and otherwise when the marked segment reaches the crossbar. A
+stall by ``out_ready`` ends at most 8 cycles after ``out_ready`` is high again.
 
 While ``out_valid`` is low the other egress outputs are undefined.
 

@@ -79,8 +79,8 @@ From the ingress port register to the egress port register a first segment
 passes 16 registers: ingress 1, parser 2, hash 1, key 4, context 3, header 2,
 crossbar 2 and egress 1. The delay line holds the segments for the 8 lookup
 cycles between parser and header builder. With ``out_ready`` high, a first
-segment therefore leaves 16 cycles after it was accepted, plus at most 3 cycles
-behind spill segments in the output queue, 19 against the limit of 20.
+segment therefore leaves 16 cycles after it was accepted, plus at most 4 cycles
+behind spill segments in the output queue, 20 against the limit of 20.
 
 Stage enable and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,13 +116,36 @@ The ingress guards the queue with spill credits. It marks the last segment of
 every frame that can spill at the largest shift (downstream with more than 48
 bytes in the last segment, upstream multi-segment with more than 8). A marked
 segment takes a credit. When none is free, the ingress makes a hole after it
-instead, and the hole takes the spill. The crossbar reports each marked segment
-that passes it, and the egress reports the queue's extra entries. The ingress
-holds the sum of marked segments in flight and extra entries at or below 3
-(``SPILL_CREDITS``). Spills and the free first cycles of shrinking frames cancel
-on mixed traffic, so holes stay rare. Back-to-back 64-byte downstream frames,
-which all grow into two segments, get a hole after each once the credits are
-spent.
+instead, and the hole takes the spill. The ingress holds the sum of credited
+marks in flight and the queue's extra entries at or below 4 (``SPILL_CREDITS``),
+so a first segment waits behind at most 4 spill segments. The queue has 7
+entries, so that ``advance`` stays high while ``out_ready`` is high: a double
+push needs a credited mark in flight, so the queue then holds at most 3 extra
+entries.
+
+A credit comes back in one of two ways:
+
+- When the slot right behind a credited mark is a strip, the first segment of a
+  multi-segment frame with a negative shift, the mark's spill goes into the
+  strip's empty cycle and never makes an extra entry. ``eru_ctx_lookup``
+  decides this as the strip enters its correct stage, from the corrected
+  context, the lookup flags and the delay line's slot ahead, and sets
+  ``credit_return`` for one cycle. The ingress uses it in the next cycle with no
+  further register, so the credit can be taken again 12 cycles after its mark
+  was accepted. The crossbar drops the report of that mark.
+- Every other credited mark is reported by the crossbar when the slot behind it
+  leaves for the output queue, together with any extra entry that its spill
+  makes there. The report and the extra-entry count reach the ingress through
+  one register each, so a returned credit and its entry are seen together.
+
+Only the strip right behind a mark may return its credit. A strip ahead of a
+spill empties a queue cycle that is wasted when the queue is empty, and a strip
+further behind comes after the spill has been pushed. On alternating 72-byte
+upstream and 64-byte downstream frames every mark is returned this way, 12
+cycles after acceptance, so 4 credits cover a mark every 3 cycles. Marks that
+never spill, such as short downstream frames to the host, still hold their
+credit until the crossbar, and back-to-back 64-byte downstream frames, which
+all grow into two segments, get a hole after each once the credits are spent.
 
 Holes and table commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
