@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -26,7 +27,7 @@ test: signoff-function
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails; the target fails if any did.
-signoff: final
+signoff: final handoff-eru
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/eru || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \

@@ -1,0 +1,92 @@
+HANDOFF_DIR := build/handoff
+REVISIONS := eru eru_eco_a eru_eco_b
+LAYOUT_eru := $(FLOW_DIR)
+LAYOUT_eru_eco_a := build/eco_a/flow
+LAYOUT_eru_eco_b := build/eco_b/flow
+HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl
+
+# Runs one view's step with its log and notes its wall time beside the views.
+define handoff_timed
+	@mkdir -p $(dir $(3))
+	@start=$$(date +%s); \
+	$(2) > $(3) 2>&1 || { tail -30 $(3); echo "$(1) failed, see $(3)"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(dir $(3))times.txt
+endef
+
+.PHONY: handoff $(REVISIONS:%=handoff-%) $(REVISIONS:%=views-%) check-abstract-test
+
+handoff: $(REVISIONS:%=handoff-%)
+
+# MODEL CONSTRAINTS
+# A run-time copy of the functional constraints without set_driving_cell, for
+# the timing models only.
+HANDOFF_SDC := $(HANDOFF_DIR)/sdc/eru_func.sdc
+
+$(HANDOFF_SDC): constraints/eru_func.sdc constraints/eru_common.sdc
+	@mkdir -p $(@D)
+	cp constraints/eru_func.sdc $@
+	sed '/^set_driving_cell/d' constraints/eru_common.sdc > $(@D)/eru_common.sdc
+	! grep -n set_driving_cell $@ $(@D)/eru_common.sdc
+
+# VIEWS OF ONE REVISION
+# $(1) is the revision, $(2) its layout folder.
+define handoff_revision
+handoff-$(1): $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).pins.csv \
+  $(HANDOFF_DIR)/$(1)/$(1).checked $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF_DIR)/$(1)/$(1)_fast.lib \
+  $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).pins.csv: $(2)/6_final.def scripts/pin_order.py
+	$$(call handoff_timed,pins,$(PYTHON) scripts/pin_order.py $$< $$@ --target handoff-$(1),$$(@D)/logs/pins.log)
+
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v &: $(2)/6_final.def flow/handoff_abstract.tcl flow/views.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_timed,abstract,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) \
+	  $(PNR) flow/handoff_abstract.tcl,$$(@D)/logs/abstract.log)
+
+$(HANDOFF_DIR)/$(1)/$(1).checked: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v flow/handoff_check.tcl
+	$$(call handoff_timed,abstract_check,ERU_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef ERU_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  $(PNR) flow/handoff_check.tcl,$$(@D)/logs/abstract_check.log)
+	touch $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: $(2)/6_final.def flow/handoff_spef.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_timed,spef,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) \
+	  $(PNR) flow/handoff_spef.tcl,$$(@D)/logs/spef.log)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_SDC) flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_timed,model_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_CORNER=$$* ERU_SDC=$(HANDOFF_SDC) \
+	  $(PNR) flow/handoff_model.tcl,$$(@D)/logs/model_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/eru_%.sdc constraints/eru_common.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
+  $(HANDOFF_DIR)/$(1)/$(1)_fast.spef flow/handoff_sdc.tcl flow/views.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_timed,sdc_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_MODE=$$* \
+	  $(PNR) flow/handoff_sdc.tcl,$$(@D)/logs/sdc_$$*.log)
+
+# The abstract and the pin order are committed under views/.
+views-$(1): handoff-$(1)
+	@mkdir -p views/$(1)
+	cp $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).pins.csv views/$(1)/
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision),$(LAYOUT_$(revision)))))
+
+# ABSTRACT CHECK
+# The check must pass the base abstract and reject every damaged copy for the
+# reason that the case's '# expect:' line gives.
+check-abstract-test: $(HANDOFF_DIR)/eru/eru.checked
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@for case in tests/cases/abstract_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(HANDOFF_DIR)/eru/eru.lef > $(HANDOFF_DIR)/cases/$$name.lef; \
+	  if ERU_LEF=$(HANDOFF_DIR)/cases/$$name.lef ERU_NETLIST=$(HANDOFF_DIR)/eru/eru.v \
+	      $(PNR) flow/handoff_check.tcl > $(HANDOFF_DIR)/cases/$$name.log 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(HANDOFF_DIR)/cases/$$name.log; then \
+	    tail -20 $(HANDOFF_DIR)/cases/$$name.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done

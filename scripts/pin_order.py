@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+EDGES = ("west", "north", "east", "south", "area")
+
+
+class PinError(Exception):
+    pass
+
+
+# DEF
+
+def pin_statements(path):
+    """Yield the die area and each statement of the PINS section, then stop."""
+    section = False
+    buffer = []
+    with open(path) as lines:
+        for raw in lines:
+            line = raw.strip()
+            if not section:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    yield "UNITS", line
+                elif line.startswith("DIEAREA"):
+                    yield "DIEAREA", line
+                elif line.startswith("PINS "):
+                    section = True
+                continue
+            if line.startswith("END PINS"):
+                return
+            buffer.append(line)
+            if line.endswith(";"):
+                yield "PIN", " ".join(buffer)
+                buffer = []
+    raise PinError(f"{path} has no complete PINS section")
+
+
+def transform(orient, x, y):
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x),
+    }[orient]
+
+
+def parse_pin(text):
+    name = text.split()[1]
+    direction = re.search(r"\+ DIRECTION (\w+)", text)
+    use = re.search(r"\+ USE (\w+)", text)
+    shapes = []
+    # Each port lists its layer rectangles ahead of its placement.
+    for port in re.split(r"\+ PORT", text)[1:]:
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if not place:
+            raise PinError(f"pin {name} has a port that is not placed")
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        for layer, *corners in re.findall(r"\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            a = transform(orient, int(corners[0]), int(corners[1]))
+            b = transform(orient, int(corners[2]), int(corners[3]))
+            shapes.append((layer, x + min(a[0], b[0]), y + min(a[1], b[1]), x + max(a[0], b[0]), y + max(a[1], b[1])))
+    if not shapes:
+        raise PinError(f"pin {name} has no shape")
+    return name, direction.group(1) if direction else "", use.group(1) if use else "SIGNAL", shapes
+
+
+def read_pins(path):
+    dbu = die = None
+    pins = []
+    for kind, text in pin_statements(path):
+        if kind == "UNITS":
+            dbu = int(text.split()[3])
+        elif kind == "DIEAREA":
+            points = [int(value) for value in re.findall(r"-?\d+", text)]
+            if len(points) != 4:
+                raise PinError("only a rectangular die area is supported")
+            die = (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))
+        elif text.startswith("-"):
+            pins.append(parse_pin(text))
+    if dbu is None or die is None:
+        raise PinError(f"{path} has no UNITS or DIEAREA ahead of its pins")
+    return dbu, die, pins
+
+
+# ORDER
+
+def edge_of(shape, die):
+    _, x0, y0, x1, y1 = shape
+    touched = [edge for edge, hit in (("west", x0 <= die[0]), ("north", y1 >= die[3]),
+                                      ("east", x1 >= die[2]), ("south", y0 <= die[1])) if hit]
+    if len(touched) > 1:
+        raise PinError(f"shape {shape} touches the {' and '.join(touched)} edges")
+    return touched[0] if touched else "area"
+
+
+def pin_rows(dbu, die, pins):
+    rows = []
+    for name, direction, use, shapes in pins:
+        for shape in shapes:
+            edge = edge_of(shape, die)
+            if edge == "area" and use not in ("POWER", "GROUND"):
+                raise PinError(f"signal pin {name} is not on the die's edge")
+            layer, x0, y0, x1, y1 = shape
+            rows.append({"pin": name, "direction": direction, "use": use, "edge": edge, "layer": layer,
+                         "x": (x0 + x1) / 2, "y": (y0 + y1) / 2})
+    # West and east edges count from the south end, the others from the west.
+    for edge in EDGES:
+        along = "y" if edge in ("west", "east") else "x"
+        on_edge = sorted((row for row in rows if row["edge"] == edge), key=lambda row: (row[along], row["pin"]))
+        for order, row in enumerate(on_edge, 1):
+            row["order"] = order
+    rows.sort(key=lambda row: (EDGES.index(row["edge"]), row["order"]))
+    for row in rows:
+        row["x"] /= dbu
+        row["y"] /= dbu
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("output")
+    parser.add_argument("--target", required=True, help="make target named in the first line")
+    args = parser.parse_args()
+    try:
+        rows = pin_rows(*read_pins(args.def_file))
+    except (OSError, PinError) as error:
+        print(f"pin order: {error}", file=sys.stderr)
+        return 1
+    with open(args.output, "w") as out:
+        out.write(f"# generated by make {args.target} from {args.def_file}, do not edit\n")
+        out.write("pin,direction,use,edge,order,layer,x_um,y_um\n")
+        for row in rows:
+            out.write(f"{row['pin']},{row['direction']},{row['use']},{row['edge']},{row['order']},"
+                      f"{row['layer']},{row['x']:.3f},{row['y']:.3f}\n")
+    counts = {edge: sum(1 for row in rows if row["edge"] == edge) for edge in EDGES}
+    print("pin order: " + ", ".join(f"{counts[edge]} {edge}" for edge in EDGES))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

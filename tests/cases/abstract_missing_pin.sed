@@ -1,0 +1,2 @@
+# expect: port in_valid has no pin
+/^  PIN in_valid$/,/^  END in_valid$/d

@@ -1,0 +1,2 @@
+# expect: no GROUND pin
+s/USE GROUND/USE SIGNAL/
