@@ -55,3 +55,12 @@ mode = "func"
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "only word transfers are supported, so the byte address bits are ignored, and a sequential transfer is handled as a non-sequential one"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eru/eru.lef"
+built = "build/handoff/eru/eru.lef"
+
+[[rebuilt]]
+committed = "views/eru/eru.pins.csv"
+built = "build/handoff/eru/eru.pins.csv"
