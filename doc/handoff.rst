@@ -1,0 +1,187 @@
+Jarrah-ERU hand-off views
+=========================
+
+The top takes Jarrah-ERU as one hard macro, ``eru``, of 198.72 x 395.28 um with
+its pins on the west, east and north edges and its supplies on M7 straps. For
+each revision of the block we build the views that the integrator needs from
+that revision's routed layout. The cell, port and pin names are the same in
+every revision, so the top can take one revision's views in place of another's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - layout folder
+     - make target
+     - committed views
+   * - ``eru`` (base)
+     - ``build/flow``
+     - ``make handoff-eru``
+     - ``views/eru/``
+   * - ``eru_eco_a``
+     - ``build/eco_a/flow``
+     - ``make handoff-eru_eco_a``
+     - ``views/eru_eco_a/``
+   * - ``eru_eco_b``
+     - ``build/eco_b/flow``
+     - ``make handoff-eru_eco_b``
+     - ``views/eru_eco_b/``
+
+``make handoff`` builds all three. Each target reads ``6_final.odb``,
+``6_final.def`` and ``6_final.gds`` of its layout folder and writes the views to
+``build/handoff/REV/``, with a log and the wall time of each step in ``logs/``.
+``make views-REV`` copies the abstract and the pin order into ``views/REV/``,
+where they are committed, and sign-off's ``rebuilt`` check compares the
+committed copies with the ones just built.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - built from
+     - committed
+   * - ``REV.gds``
+     - layout, top cell ``eru``
+     - copy of ``6_final.gds``
+     - no
+   * - ``REV.v``
+     - netlist without supply connections, fill and tap cells
+     - ``6_final.odb``, ``write_verilog``
+     - no
+   * - ``REV.lef``
+     - abstract of the macro
+     - ``6_final.odb``, ``write_abstract_lef``
+     - yes
+   * - ``REV.pins.csv``
+     - edge, order, layer and location of every pin
+     - ``6_final.def``, ``scripts/pin_order.py``
+     - yes
+   * - ``REV_slow.spef``, ``REV_fast.spef``
+     - parasitics of every net
+     - extraction of ``6_final.odb``
+     - no
+   * - ``REV_slow.lib``, ``REV_fast.lib``
+     - timing models, cell ``eru`` in library ``REV_slow`` or ``REV_fast``
+     - ``6_final.odb``, the corner's SPEF, the functional constraints
+     - no
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - constraints of each mode
+     - the project's constraints, read on the extracted layout
+     - no
+
+The abstract and the pin order carry no date, and the same layout gives the
+same files byte for byte. Their first line names the make target and the layout
+that made them. The GDS holds the SRAMs as empty cells, since the kit has no
+layout for the fakeram macros, so the top's GDS merge must supply them.
+
+Abstract
+--------
+
+The abstract is ``write_abstract_lef`` at its default setting, which grows each
+layer's shapes and merges them into obstructions. It contains:
+
+- the macro size, equal to the die, with the origin at its southwest corner
+- 1,248 signal pins, on M4 along the west and east edges and on M5 along the
+  north edge, each with its direction
+- ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) as the M7 straps of the
+  grid
+- obstructions on M1 to M7 and on the threshold-voltage implant layers
+
+The process monitor's keep-out is the 25 x 25 um northeast corner, from
+(173.72, 370.28) to (198.72, 395.28) um. In the layout it has no rows, cells,
+pins or M1 to M4 shapes, and routing obstructions on M1 to M4 keep the block's
+own router out. Those obstructions are taken out before the abstract is
+written, so that the top sees M1 to M4 free in the corner for the monitor and
+its wiring. The M5 and M6 straps of the grid cross the corner and stay
+obstructed, and the M7 supply pins stop below it. The abstract's second line
+gives the keep-out's box. The macro is still a rectangle in LEF, so the top's
+placer must allow the monitor to overlap it.
+
+Every build reads the abstract back with the technology and cell LEFs and the
+netlist, and fails unless its pins and the netlist's ports agree in name and
+direction, both supplies are present, and no pin or M1 to M4 obstruction
+enters the keep-out. ``make check-abstract-test`` shows that check reject four
+damaged copies of the base abstract (``tests/cases/abstract_*.sed``).
+
+Pin order
+---------
+
+``REV.pins.csv`` has one row for each pin shape of the DEF, with the columns
+``pin``, ``direction``, ``use``, ``edge``, ``order``, ``layer``, ``x_um`` and
+``y_um``. The location is the centre of the shape. The order counts from 1 at
+the south end of the west and east edges and at the west end of the north
+edge. The supply straps are not on an edge and are listed as ``area``, in order
+from west to east.
+
+Parasitics
+----------
+
+The SPEF files come from ``extract_parasitics`` with the kit's rules
+(``rcx_patterns.rules``), with coupling capacitances kept. Sign-off takes the
+maximum RC at the slow corner and the minimum RC at the fast one, but ASAP7's
+rules hold one model, which serves both. The slow and fast files therefore
+hold the same extraction. The block is routed up to M7, so the missing
+resistance of M8 and M9 in the kit does not matter here.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session of its own with
+only its corner's Liberty loaded. With both corners in one session the fast
+model would get the slow corner's clock-to-output and hide hold misses at the
+top. The session reads the layout, the corner's SPEF and a run-time copy of the
+functional constraints (``build/handoff/sdc/``) with clocks propagated, so the
+arcs include the block's clock tree.
+
+The run-time copy leaves out the ``set_driving_cell`` line of the common
+constraints, because the model would otherwise count the assumed port driver
+into every input arc, the clock port's too. The port budgets take their
+reference register at the loaded corner, as sign-off's sessions do.
+
+The models rest on the following:
+
+- The SRAMs have a typical Liberty view only, which stands in at both corners
+  under a 10% derate, so every path through them is an estimate.
+- The input setup and hold tables include the constraints' derates (5% on cells
+  and wires). The clock-to-output arcs and the clock tree path groups do not.
+  With the derate lines taken out of a copy of the constraints, the slow model's
+  1,224 clock-to-output groups stayed the same and all 1,260 setup and hold
+  groups changed. The top must derate the model's output arcs itself.
+- The writer leaves out exceptions with ``-to`` or ``-through``. Among the
+  functional constraints, only the bound on ``rst_core_n`` touches a port, so
+  the model gives ``rst_core_n`` setup and hold checks against both clocks. The
+  top must bound ``rst_core_n`` as the asynchronous reset that it is.
+- The models cover the functional mode. Shift mode is timed from its SDC with
+  the netlist and the SPEF.
+
+Constraints
+-----------
+
+``REV_func.sdc`` and ``REV_shift.sdc`` are the project's constraints as
+``write_sdc`` gives them after they were read on the extracted layout with both
+corners loaded and clocks propagated. The port budgets then refer to a named
+register, the one nearest the mean clock arrival at both corners, so the files
+need no helper from the sign-off installation. The writer names the slow
+library in ``set_driving_cell``. That name is dropped, so the files serve at
+either corner. The written files keep no comments, and the reasons for each
+exception stand in ``constraints/``.
+
+The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on
+every output, the port budgets and clock uncertainties of the specification,
+``scan_en`` and ``scan_mode`` held by case analysis in each mode, and the
+derates above.
+
+Not checked
+-----------
+
+- Pin access from a top has not been tried. In the base abstract, 1,245 of the
+  1,248 signal pin shapes lie under a merged obstruction of their own layer. OpenROAD's ``write_abstract_lef`` on the
+  DEF of the same layout gave exactly the same pins and obstructions.
+- The timing models were read back by OpenSTA, but their arcs have not been
+  compared with flat timing of the netlist and SPEF inside a top.
+- No view of ``eru_eco_a`` or ``eru_eco_b`` has been built from its own layout
+  yet.

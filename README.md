@@ -51,8 +51,9 @@ shift, four-state reset), and a whole sign-off run in which every check but
 
 Open, as listed in `signoff/pending`: the record of the sign-off figures, which
 the next whole run on the frozen outline writes, and the alternating growth case.
-The whole sign-off on the frozen outline, the hand-off views and both ECOs are
-still to come. The design is not signed off.
+The hand-off views are built by `make handoff` (`doc/handoff.rst`), so far
+from the base layout only. The whole sign-off on the frozen outline and both
+ECOs are still to come. The design is not signed off.
 
 ## Building
 
@@ -68,6 +69,10 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make signoff` rebuilds the block to GDS, runs the whole sign-off and then
   the own checks.
 - `make check-alternating` runs the alternating growth case.
+- `make handoff` builds the hand-off views of the base and both ECO revisions
+  (`make handoff-eru` for the base alone), and `make views-eru` copies the
+  abstract and pin order into `views/eru/`. `make check-abstract-test` shows
+  the abstract's check rejecting damaged copies.
 
 Build results go to `build/`, which may be a link to a cache folder.
 `make picture` makes `runs/layout.png` from the final layout (ImageMagick).
@@ -83,5 +88,6 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/`, `tests/` | own checks and their test cases |
-| `doc/` | specification, plan and design review |
+| `doc/` | specification, plan, design review and hand-off views |
+| `views/` | committed abstract and pin order of each revision (generated) |
 | `runs/` | run records and pictures |
