@@ -7,6 +7,16 @@ plans, and the design's own hazards. Each fault below has its failing case, the
 fix now in the plan and the specification, and the test or run that covers it.
 A second set of cases (R1 to R4) came from a later reading of the plan.
 
+A third set (R5 to R13) came from a review of the flow-control plan of run r06,
+written before its RTL. In that plan a strip right behind a credited mark
+returns the mark's credit at the context stage, and there are four credits and a
+seven-entry output queue. We worked the cases below through the plan and the
+present RTL cycle by cycle, and ran the cycle model of run r06 with forced holes
+and source pauses added locally. Those additions are not in the repository, so
+every result they gave is also listed as a bench test. Where the fix column says
+"to be fixed in the RTL", the change is not made yet, and the named bench test
+must show it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -130,3 +140,149 @@ A second set of cases (R1 to R4) came from a later reading of the plan.
        depend on the session ID with rank 9, so every bucket is reachable.
      - bench ``test=model`` (every bucket reached by session ID alone) and
        ``test=tables`` (2,048 sessions placed so, all found)
+   * - R5
+     - ``out_ready`` falls so that ``advance`` is low while a strip waits in the
+       capture stage behind a credited mark in the correct stage, or in the
+       cycles right after the strip has entered the correct stage. If
+       ``credit_return`` is held behind the stage clock gate, as the other
+       context-stage registers are, it stays high through the stall. If its D
+       input omits ``advance``, it is set in every stalled cycle. Either way one
+       mark returns several credits, the count drops below the marks in flight,
+       and a fifth credited mark pushes the queue past 4 extra entries (latency
+       21 or more).
+     - serious
+     - To be fixed in the RTL. ``credit_return`` is an ungated flop clocked
+       every cycle, with D = ``advance`` and the strip condition and a
+       synchronous clear, as ``spill_pass`` and ``cmd_done`` are built. The
+       ingress credit registers, ``credit_spare_q`` included, stay ungated.
+       One pulse is made per strip, at the advance edge at which it enters the
+       correct stage.
+     - bench ``test=holes``: alternating 72-byte upstream and 64-byte downstream
+       frames with ``out_ready`` low for 1 to 8 cycles, starting at each edge
+       from the mark entering the capture stage to the strip leaving the correct
+       stage, then five marks. ``check_recovery`` must hold the latency at 20,
+       and a count of returns must equal the count of dropped reports.
+   * - R6
+     - The present credit count (``credits_used``, ``credits_kept``) is 2 bits
+       wide. With ``SPILL_CREDITS`` at 4 the fourth take wraps it to 0 without a
+       width warning, because both operands are 2 bits, and four more marks are
+       credited. Separately, ``credit_take``, ``arrival.spill_flag`` and
+       ``arrival_hole`` each read ``credit_free_q`` now. If one of them misses
+       the return term, a mark is counted but never flagged, so its credit leaks
+       for good. Or it is flagged but not counted, and its later return or report
+       drives the count below zero.
+     - serious
+     - To be fixed in the RTL. The count and its kept value are 3 bits wide. One
+       net, ``credit_free = credit_free_q | (credit_return & credit_spare_q)``,
+       drives the take, the slot's and the skid entry's ``spill_flag``, the hole
+       after an uncredited mark (``slot_hole_next``, ``skid_hole_q``) and the
+       ``in_ready`` register.
+     - bench ``test=holes`` (six 64-byte downstream frames from an empty pipeline
+       with ``in_ready`` low right after the fifth only, and back-to-back 64-byte
+       downstream frames at latency 20); bench ``test=alternating`` (100 per 100
+       cycles, with a mark arriving in every return cycle)
+   * - R7
+     - The strip is decided three times: in ``eru_ctx_lookup`` from the flags, the
+       uncorrectable words and the corrected forward bit, in the header builder as
+       an upstream frame without a reason, and in the crossbar as a valid slot
+       that does not emit. Today the three agree: ``too_short`` applies only to
+       one-segment frames, the MTU only to downstream frames, and a rewritten
+       upstream shift is -8 to -16, never 0. A later change to the outcome rules
+       that is made in one place only would release a credit twice (return and
+       report) or never.
+     - minor
+     - To be fixed in the RTL. The rewritten-upstream condition is one function
+       used by both the context stage and the header builder, with the corrected
+       forward bit and every uncorrectable word, never a raw word. A simulation
+       assertion requires that each ``credit_return`` is followed, three advance
+       edges later, by exactly one dropped report at the crossbar, and that each
+       dropped report had a return.
+     - bench ``test=exceptions`` and ``test=ecc``: a two-segment upstream frame
+       right behind a credited mark for each outcome (rewritten with tags kept and
+       dropped, unknown session, key word uncorrectable, each context word
+       uncorrectable, a corrected error on the forward bit either way, disabled,
+       fixed field, not IP), and a one-segment upstream frame and a downstream
+       frame with shift 0 behind marks, which return nothing
+   * - R8
+     - A core reset falls while marks are in flight and a ``credit_return`` pulse
+       is due. The plan gives no reset for ``credit_return`` or
+       ``credit_spare_q``. The pulse clears by itself only because ``advance``
+       is reset at the same edge, and the ingress count is reset at that edge
+       too.
+     - minor
+     - To be fixed in the RTL. Both flops take the synchronous core reset as
+       control state. After reset the count is 0. No return can fire during
+       initialization, because the pipeline's valid and ``first`` bits are
+       cleared.
+     - bench ``test=reset_core``: the reset falling at each cycle from 2 before to
+       3 after a return, then after initialization five marks with ``in_ready``
+       low right after the fifth only
+   * - R9
+     - The specification says that a credit returns after 12 cycles when the
+       segment right behind the marked one starts a rewritten upstream frame of
+       more than one segment. After a one-cycle pause of the source, or a command
+       hole between the two, the design keeps the credit until the crossbar
+       (19 cycles), so ``in_ready`` falls where that sentence says it does not.
+     - minor
+     - To be fixed in the specification (Throughput and latency): the return needs
+       the segment to be accepted next with no idle cycle of the source and no
+       command hole between the two.
+     - bench ``test=holes``: a burst with a one-cycle pause between a mark and a
+       strip, and ``test=tables`` with a command hole there, each with the credit
+       held until the crossbar
+   * - R10
+     - The bench still budgets 16 + 3 cycles and 3 credits. It ends its short
+       bursts 13 cycles after the first mark and predicts ``in_ready`` by
+       counting marks only. After the change a credit can return at edge 12, so
+       the bursts and the predictor no longer test what they claim.
+     - minor
+     - To be fixed in the bench together with the RTL. ``SPILL_CREDITS`` becomes
+       4, the credit hold 12, and the predictor credits a return for each
+       rewritten multi-segment upstream frame accepted right behind a credited
+       mark.
+     - bench ``test=holes`` (bursts and ``check_holes``); ``test=workload``
+       (``first_latency_cycles`` at most 20)
+   * - R11
+     - Holes in the new accounting: forced holes after every strip, after every
+       mark, every 16 or 17 cycles and at random (5%), and random source pauses
+       (10%) anywhere but between an upstream frame's first two segments, with
+       and without ``out_ready`` bursts. In the locally extended
+       model the queue kept at most 4 extra entries, the latency stayed at or
+       below 20, and ``advance`` stayed high once ``out_ready`` had been high for
+       20 cycles. A hole between a strip and its second segment is absorbed,
+       because every empty slot drains an entry. A source pause there gives 21,
+       which the specification allows. No return fires for a hole or for a
+       command hole, because both have ``first`` low. With no spill holes left
+       on alternating traffic, commands ride forced holes only.
+     - note
+     - None in the plan. The ``credit_return`` condition reads the valid bit of
+       the slot ahead, because a hole's ``spill_flag`` is not cleared.
+     - bench ``test=tables``: commands during alternating 72/64 traffic at full
+       rate, each ending within 64 ``clk_core`` plus 8 ``clk_ahb`` cycles, with
+       the latency at most 20
+   * - R12
+     - The context capture buffers have no reset, so after a core reset the
+       context words are unknown until the first context read. After
+       initialization every upstream frame misses its key, so the return
+       condition sees unknown words that only ``key_hit`` = 0 masks. In a netlist
+       an unknown return would enter the credit count, which feeds back on
+       itself, and then ``in_ready``.
+     - note
+     - The condition ANDs ``first`` and ``key_hit`` with the word terms. The
+       gate-level runs must show ``in_ready`` known.
+     - the X-check bench extended to send multi-segment upstream frames that miss,
+       behind marks, right after initialization, with ``in_ready`` and
+       ``out_valid`` required known
+   * - R13
+     - The seventh queue entry adds 536 scan flops (about 195 um2 at 0.3645 um2
+       each) and one more way in the read and write selects, about 0.35 to 0.45
+       points of starting utilization. The floorplan stage reads 45.96% on the
+       frozen outline, and the window ends at 46.5%. The ``credit_return`` path
+       runs from the context stage beside the macro band to the ingress on the
+       west edge in one cycle. The model shows no rate margin on it (93.75 with
+       one more register).
+     - note
+     - None yet. Synthesize and run the floorplan-stage check before layout. The
+       window and the outline stay as they are.
+     - the flow's floorplan utilization check (45.5 to 46.5%); the placed timing
+       of the paths from ``credit_return`` to the ingress registers
