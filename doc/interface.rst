@@ -518,8 +518,9 @@ last segment, upstream of more than one segment with more than 8) when the four
 spill credits are spoken for, for a table command, and while the pipeline is
 stalled by ``out_ready``. A marked segment keeps its credit for at least 12
 cycles after it was accepted. The credit returns after 12 cycles when the
-segment right behind the marked one starts a rewritten upstream frame of more
-than one segment, and otherwise when the marked segment reaches the crossbar. A
+segment accepted next, with no idle cycle or command hole between the two,
+starts a rewritten upstream frame of more than one segment, and otherwise when
+the marked segment reaches the crossbar. A
 stall by ``out_ready`` ends at most 8 cycles after ``out_ready`` is high again.
 
 While ``out_valid`` is low the other egress outputs are undefined.
