@@ -37,6 +37,7 @@ module eru_header
     logic         unknown;
     logic         disabled;
     logic         mtu_over;
+    logic         rewrite_up;    // upstream frame that is rewritten
     logic [6:0]   shift;         // shift of the rewrite
     logic [4:0]   hdr_len;       // header length of the rewrite
     logic [239:0] hdr;
@@ -128,6 +129,8 @@ module eru_header
     h1_next.disabled = ~context_word[10];
     // Kept alone in this stage: a later change adds the inserted tags to the L3 length here.
     h1_next.mtu_over = in_look.dir & (in_look.l3_length > {3'd0, context_word[27:14]});
+    h1_next.rewrite_up = ~in_look.dir & upstream_rewrite(in_look.key_hit, in_look.key_ecc_bad,
+        in_look.too_short, in_look.fixed_bad, in_look.non_ip, in_look.ctx_ecc_bad, context_word[10]);
     if (in_look.dir) begin
       h1_next.shift = 7'd8 + tx_tag_bytes - rx_tag_bytes;
       h1_next.hdr_len = 5'd22 + 5'(tx_tag_bytes);
@@ -205,8 +208,10 @@ module eru_header
     end
   end
 
-  assign host = h1.too_short | h1.fixed_bad | h1.non_ip | h1.table_error
-              | h1.unknown | h1.disabled | h1.mtu_over;
+  // An upstream frame takes its outcome from the shared rewrite condition, which also decides
+  // the context stage's credit return.
+  assign host = h1.dir ? (h1.too_short | h1.fixed_bad | h1.non_ip | h1.table_error | h1.disabled | h1.mtu_over)
+                       : ~h1.rewrite_up;
   assign first = h1_valid & h1.sop;
 
   // Later segments of a frame repeat the attributes of its first segment.

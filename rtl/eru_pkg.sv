@@ -87,4 +87,19 @@ package eru_pkg;
     logic [10:0]  ctx_index;
   } out_t;
 
+  // UPSTREAM OUTCOME
+  // An upstream frame is rewritten, with a negative shift, exactly when this holds. The context
+  // stage's credit return and the header builder both use it, so that they cannot disagree.
+  function automatic logic upstream_rewrite(
+    input logic key_hit,
+    input logic key_ecc_bad,
+    input logic too_short,
+    input logic fixed_bad,
+    input logic non_ip,
+    input logic ctx_ecc_bad,     // any context word uncorrectable
+    input logic ctx_forward      // corrected context bit 10
+  );
+    return key_hit & ~key_ecc_bad & ~too_short & ~fixed_bad & ~non_ip & ~ctx_ecc_bad & ctx_forward;
+  endfunction
+
 endpackage
