@@ -21,7 +21,7 @@ module eru_egress
   output logic [10:0]  out_ctx
 );
 
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
   localparam int GROUP_W = 64;
 
   typedef struct packed {
