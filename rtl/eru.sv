@@ -70,6 +70,7 @@ module eru
   // STAGE ENABLE AND CREDITS
   logic       advance;
   logic       spill_pass;
+  logic       credit_return;
   logic [2:0] queue_extra;
 
   // TABLE CONTROL
@@ -113,6 +114,7 @@ module eru
   look_t  key_look;
   look_t  ctx_look;
   dslot_t dly_slot;
+  logic   dly_behind_eop;
   hdr_t   hdr_slot;
   out_t   xb_out [2];
 
@@ -133,6 +135,7 @@ module eru
     .cmd_waiting  (cmd_waiting),
     .cmd_issued   (cmd_issued),
     .spill_pass   (spill_pass),
+    .credit_return (credit_return),
     .queue_extra  (queue_extra),
     .slot         (ing_slot),
     .slot_dir     (ing_dir),
@@ -186,6 +189,10 @@ module eru
     .advance      (advance),
     .in_look      (key_look),
     .out_look     (ctx_look),
+    .capture_eop  (dly_behind_eop),
+    .ahead_valid  (dly_slot.seg.valid),
+    .ahead_spill_flag (dly_slot.spill_flag),
+    .credit_return (credit_return),
     .init_active  (init_active),
     .init_addr    (init_addr),
     .cmd_op       (cmd_op),
@@ -204,7 +211,8 @@ module eru
     .scan_en   (scan_en),
     .advance   (advance),
     .in_slot   (par_slot),
-    .out_slot  (dly_slot)
+    .out_slot  (dly_slot),
+    .behind_eop (dly_behind_eop)
   );
 
   eru_header u_header (

@@ -12,6 +12,12 @@ module eru_ctx_lookup
   // verilator lint_on UNUSEDSIGNAL
   output look_t                   out_look,
 
+  // SPILL CREDIT RETURN
+  input  logic                    capture_eop,    // delay line slot beside the capture stage
+  input  logic                    ahead_valid,    // delay line slot beside the correct stage
+  input  logic                    ahead_spill_flag,
+  output logic                    credit_return,
+
   // TABLE ACCESS
   input  logic                    init_active,
   input  logic [10:0]             init_addr,
@@ -165,6 +171,25 @@ module eru_ctx_lookup
   end
 
   assign ecc_bad_d = capture_carry.first & (capture_carry.dir | capture_carry.key_hit) & |word_bad;
+
+  // CREDIT RETURN
+  // A strip entering the correct stage right behind a credited mark takes the mark's spill into
+  // its own empty output cycle, so the credit goes back now. The flop is clocked every cycle
+  // and loads only at an advance edge, so each strip gives one pulse even through a stall.
+  // The slot ahead must be valid, because a hole's spill flag is left as it was.
+  logic strip;
+
+  assign strip = capture_carry.first & ~capture_carry.dir & ~capture_eop
+               & upstream_rewrite(capture_carry.key_hit, capture_carry.key_ecc_bad, capture_carry.too_short,
+                                  capture_carry.fixed_bad, capture_carry.non_ip, |word_bad, context_d[10]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= advance & strip & ahead_valid & ahead_spill_flag;
+    end
+  end
 
   // COMMAND READ AND COMPLETION
   // The hole's words sit in the capture buffer from the edge at which it leaves the SRAM stage.

@@ -9,7 +9,8 @@ module eru_delay
   input  logic   scan_en,
   input  logic   advance,
   input  dslot_t in_slot,
-  output dslot_t out_slot
+  output dslot_t out_slot,
+  output logic   behind_eop       // eop of the slot one stage behind out_slot
 );
 
   localparam int GROUP_W = 64;
@@ -60,5 +61,12 @@ module eru_delay
   end
 
   assign out_slot = stage_bits[DEPTH];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  dslot_t behind_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign behind_slot = stage_bits[DEPTH - 1];
+  assign behind_eop = behind_slot.seg.eop;
 
 endmodule

@@ -24,6 +24,7 @@ module eru_ingress
 
   // SPILL CREDITS
   input  logic         spill_pass,
+  input  logic         credit_return,
   input  logic [2:0]   queue_extra,
 
   // PIPELINE SLOT
@@ -33,7 +34,7 @@ module eru_ingress
   output logic         slot_cmd
 );
 
-  localparam int SPILL_CREDITS = 3;
+  localparam int SPILL_CREDITS = 4;
   localparam int FORCE_GAP = 15;
   localparam int GROUP_W = 64;
 
@@ -121,37 +122,63 @@ module eru_ingress
   assign arrival_mark = in_eop & (arrival_dir ? tail_over_48 : (~in_sop & tail_over_8));
 
   // SPILL CREDITS
-  // Both returns come in through registers, so a released credit and the queue entry that
-  // its spill may have made are seen in the same cycle.
+  // A report and the queue's extra entries come in through registers, so a released credit and
+  // the queue entry that its spill may have made are seen in the same cycle. A credit return
+  // from the context stage is used in the cycle it arrives, and credit_spare_q says whether it
+  // frees a credit then. Every take and hole decision reads the one credit_free net.
   logic       spill_pass_q;
   logic [2:0] queue_extra_q;
-  logic [1:0] credits_used;
+  logic [2:0] credits_used;
   logic       credit_free_q;
+  logic       credit_spare_q;  // exactly SPILL_CREDITS in use, so a return frees one
+  logic       credit_free;
   logic       credit_take;
   logic       arrival_hole;
-  logic [1:0] credits_kept;
+  logic [2:0] credits_base;    // in use, less this cycle's report
+  logic [2:0] credits_kept;    // also less this cycle's return
   logic [3:0] credits_sum;
+  logic       credit_free_next;
+  logic       credit_spare_next;
 
-  assign credit_take = accept & arrival_mark & credit_free_q;
-  assign arrival_hole = arrival_mark & ~credit_free_q;
-  assign credits_kept = credits_used - {1'b0, spill_pass_q};
-  assign credits_sum = {2'b00, credits_kept} + {1'b0, queue_extra_q};
+  assign credit_free = credit_free_q | (credit_return & credit_spare_q);
+  assign credit_take = accept & arrival_mark & credit_free;
+  assign arrival_hole = arrival_mark & ~credit_free;
+  assign credits_base = credits_used - {2'b00, spill_pass_q};
+  assign credits_kept = credits_base - {2'b00, credit_return};
+  assign credits_sum = {1'b0, credits_base} + {1'b0, queue_extra_q};
+
+  // The return arrives late from across the block, so it and the take only select among
+  // compares made ahead of them.
+  always_comb begin
+    case ({credit_return, credit_take})
+      2'b10: begin
+        credit_free_next = credits_sum < 4'(SPILL_CREDITS + 1);
+        credit_spare_next = credits_sum == 4'(SPILL_CREDITS + 1);
+      end
+      2'b01: begin
+        credit_free_next = credits_sum < 4'(SPILL_CREDITS - 1);
+        credit_spare_next = credits_sum == 4'(SPILL_CREDITS - 1);
+      end
+      default: begin
+        credit_free_next = credits_sum < 4'(SPILL_CREDITS);
+        credit_spare_next = credits_sum == 4'(SPILL_CREDITS);
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spill_pass_q <= 1'b0;
       queue_extra_q <= 3'd0;
-      credits_used <= 2'd0;
+      credits_used <= 3'd0;
       credit_free_q <= 1'b0;
+      credit_spare_q <= 1'b0;
     end else begin
       spill_pass_q <= spill_pass;
       queue_extra_q <= queue_extra;
-      credits_used <= credits_kept + {1'b0, credit_take};
-      if (credit_take) begin
-        credit_free_q <= credits_sum < 4'(SPILL_CREDITS - 1);
-      end else begin
-        credit_free_q <= credits_sum < 4'(SPILL_CREDITS);
-      end
+      credits_used <= credits_kept + {2'b00, credit_take};
+      credit_free_q <= credit_free_next;
+      credit_spare_q <= credit_spare_next;
     end
   end
 
@@ -240,7 +267,7 @@ module eru_ingress
     arrival.eop = in_eop;
     arrival.empty = in_empty;
     arrival.data = in_data;
-    arrival.spill_flag = arrival_mark & credit_free_q;
+    arrival.spill_flag = arrival_mark & credit_free;
     arrival.rx_bytes = arrival_rx_bytes;
     arrival.dir = in_dir;
     arrival.ctx = in_ctx;

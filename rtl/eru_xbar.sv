@@ -161,6 +161,8 @@ module eru_xbar
     assign s1_bits[LO +: W] = part;
   end
 
+  // A valid slot that emits nothing is a strip. It has already returned the credit of the
+  // mark right ahead of it, so that mark is not reported.
   always_ff @(posedge s1_gclk[0]) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -171,7 +173,7 @@ module eru_xbar
       s1_valid <= in_valid;
       s1_emit <= emit;
       s1_spill <= spill_pend;
-      s1_mark <= mark_pend;
+      s1_mark <= mark_pend & ~(in_valid & ~emit);
     end
   end
 
