@@ -314,6 +314,29 @@ module eru
     .ready_xing      (ready_xing)
   );
 
+  // CREDIT RETURN CHECK
+`ifndef SYNTHESIS
+  // Simulation only. Each return must drop the report of its mark at the crossbar three advance
+  // edges later, and each dropped report must have had a return.
+  logic [2:0] returned;  // strip in the correct stage, header stage 1 and stage 2 returned a credit
+  logic       dropped;
+
+  assign dropped = u_xbar.mark_pend & u_xbar.in_valid & ~u_xbar.emit;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      returned <= 3'b000;
+    end else if (advance) begin
+      if (returned[2] != dropped) begin
+        $error("credit return and dropped report disagree: returned %b, dropped %b", returned[2], dropped);
+      end
+      returned <= {returned[1], returned[0] | credit_return, 1'b0};
+    end else begin
+      returned[0] <= returned[0] | credit_return;
+    end
+  end
+`endif
+
   // SCAN
   // The chains are stitched after placement; until then the outputs are tied low.
   assign scan_out = '0;
