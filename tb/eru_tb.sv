@@ -19,9 +19,17 @@ module eru_tb;
 
   localparam int LATENCY_LIMIT = 20;
   localparam int PIPELINE_CYCLES = 16;     // first segment from ingress to egress port register
-  localparam int SPILL_CREDITS = 3;
-  // A marked segment passes 13 stage registers before the crossbar can report it, so it keeps its credit that long.
-  localparam int CREDIT_HOLD_CYCLES = 13;
+  localparam int SPILL_CREDITS = 4;
+  // A credit returned by the strip right behind its mark can be taken again this many cycles after the mark was
+  // accepted, and never sooner.
+  localparam int CREDIT_HOLD_CYCLES = 12;
+  // A credit that waits for the crossbar's report comes back 19 cycles after its mark was accepted at the earliest
+  // (report at the push of the slot behind the mark, then one register each for the report and credit_free_q).
+  localparam int CROSSBAR_HOLD_CYCLES = 19;
+  // The strip enters the correct stage, where its return is decided, at the 11th advance edge from its acceptance on,
+  // and the crossbar drops the mark's report 3 advance edges after that.
+  localparam int RETURN_STAGE_EDGES = 11;
+  localparam int REPORT_DROP_EDGES = 3;
   localparam int OUT_VALID_FALL_CYCLES = 4;
   localparam int INIT_CYCLES = 2048;
   localparam int LEAVE_RESET_CYCLES = 6;
@@ -254,7 +262,9 @@ module eru_tb;
   int      accept_edge [$];        // clk_core edge of each segment taken while logging
   frame_in accept_frame [$];
   bit      accept_last [$];
+  int      accept_strip [$];
   bit      ready_at_edge [int];    // in_ready as the edge of that number samples it
+  bit      advance_low_at [int];   // edges at which the pipeline stood still
   int      ready_low_edge [$];     // out_ready low at these edges while logging
 
   // EGRESS SINK
@@ -288,24 +298,139 @@ module eru_tb;
     return (length + 63) / 64;
   endfunction
 
+  // SPILL CREDIT RETURNS
+  // Downstream frames with more than 48 bytes in the last segment and upstream multi-segment frames with more than
+  // 8 are marked: they could spill at the largest shift of their direction.
+  function automatic bit spill_marked(frame_in f);
+    int last;
+    last = (f.data.size() - 1) % 64 + 1;
+    return f.dir ? last > 48 : f.data.size() > 64 && last > 8;
+  endfunction
+
+  localparam int STRIP_NO = 0;
+  localparam int STRIP_YES = 1;
+  localparam int STRIP_EITHER = 2;   // a table write in flight decides
+
+  // A strip is the first segment of a rewritten upstream frame of more than one segment.
+  function automatic int strip_kind(expect_entry entry, int segments);
+    int rewritten;
+    if (entry.source.dir || segments < 2) return STRIP_NO;
+    rewritten = 0;
+    foreach (entry.cand[i]) if (!entry.cand[i].host) rewritten++;
+    if (rewritten == 0) return STRIP_NO;
+    return rewritten == entry.cand.size() ? STRIP_YES : STRIP_EITHER;
+  endfunction
+
+  int  last_accept_cycle = -10;
+  bit  last_accept_marked = 0;    // the segment taken then ended a marked frame
+  int  return_due [$];            // advance edges left until an expected credit_return
+  bit  return_either [$];
+  int  report_due [$];            // advance edges left until the dropped report of a returned mark
+  bit  credit_watch = 0;          // the samples below belong to the edge just passed
+  bit  edge_advanced = 0;         // advance at the edge just passed
+  bit  advance_next = 0;
+  bit  report_next = 0;           // a marked segment's report is due at the next edge
+  int  credit_returns = 0;
+  int  reports_dropped = 0;
+  int  strips_behind_marks = 0;
+  int  strips_after_one_hole = 0;
+
+  function automatic void credit_monitor_clear();
+    return_due.delete();
+    return_either.delete();
+    report_due.delete();
+    credit_watch = 0;
+    edge_advanced = 0;
+    last_accept_cycle = -10;
+    last_accept_marked = 0;
+  endfunction
+
+  // Every credit_return must answer a strip right behind a credited mark, at the advance edge at which the strip
+  // enters the correct stage, and the crossbar must drop that mark's report, and only that one, 3 advance edges on.
+  function automatic void credit_monitor();
+    bit returned;
+    bit dropped;
+    bit due;
+    bit either;
+    if (core_in_reset) begin
+      credit_monitor_clear();
+      return;
+    end
+    if (credit_watch) begin
+      edge_advanced = advance_next;
+      if (admission_log_on && !edge_advanced) advance_low_at[core_cycle] = 1;
+      returned = dut.u_ctx.credit_return === 1'b1;
+      dropped = report_next && dut.u_xbar.s1_mark !== 1'b1;
+      if (edge_advanced) begin
+        foreach (return_due[i]) return_due[i]--;
+        foreach (report_due[i]) report_due[i]--;
+      end
+
+      due = return_due.size() > 0 && return_due[0] == 0;
+      either = 0;
+      if (due) begin
+        void'(return_due.pop_front());
+        either = return_either.pop_front();
+      end
+      if (returned) credit_returns++;
+      if (returned && !edge_advanced)
+        fail("credit_return set at an edge at which the pipeline did not advance");
+      else if (returned && !due)
+        fail("credit_return with no rewritten multi-segment upstream frame right behind a credited mark");
+      else if (due && !returned && !either)
+        fail("no credit_return for the rewritten multi-segment upstream frame right behind a credited mark");
+
+      if (dropped) reports_dropped++;
+      if (report_due.size() > 0 && report_due[0] == 0) begin
+        void'(report_due.pop_front());
+        if (!dropped) fail($sformatf("the crossbar reported a mark whose credit came back %0d advance edges before",
+                                     REPORT_DROP_EDGES));
+      end else if (dropped) begin
+        fail("the crossbar dropped the report of a mark whose credit did not come back");
+      end
+      if (returned) report_due.push_back(REPORT_DROP_EDGES);
+    end
+    advance_next = dut.advance === 1'b1;
+    report_next = advance_next && dut.u_xbar.mark_pend === 1'b1;
+    credit_watch = 1;
+  endfunction
+
+  // A segment taken right after the marked last segment of a frame: the mark held a credit, or a hole would have
+  // come between them.
+  function automatic void credit_follow(int strip, bit marked);
+    if (strip != STRIP_NO && last_accept_marked && core_cycle == last_accept_cycle + 1) begin
+      strips_behind_marks++;
+      return_due.push_back(RETURN_STAGE_EDGES - (edge_advanced ? 1 : 0));
+      return_either.push_back(strip == STRIP_EITHER);
+    end
+    if (strip != STRIP_NO && last_accept_marked && core_cycle == last_accept_cycle + 2) strips_after_one_hole++;
+    last_accept_cycle = core_cycle;
+    last_accept_marked = marked;
+  endfunction
+
   function automatic void ingress_accepted();
     expect_entry entry;
+    int strip;
     in_transfers++;
     if (core_in_reset || !in_active) begin
       in_segment = 0;
       return;
     end
     if (core_cycle == init_end_cycle + 1) first_cycle_transfers++;
+    strip = STRIP_NO;
     if (in_segment == 0) begin
       in_firsts++;
       entry = expect_frame(in_frame, core_edge_time);
       expect_q.push_back(entry);
+      strip = strip_kind(entry, in_segments);
     end
     in_segment++;
+    credit_follow(strip, in_segment == in_segments && spill_marked(in_frame));
     if (admission_log_on) begin
       accept_edge.push_back(core_cycle);
       accept_frame.push_back(in_frame);
       accept_last.push_back(in_segment == in_segments);
+      accept_strip.push_back(strip);
     end
     if (in_segment == in_segments) begin
       in_active = 0;
@@ -510,6 +635,7 @@ module eru_tb;
 
   function automatic void core_step();
     bit [535:0] fields;
+    credit_monitor();
     if (in_fire) ingress_accepted();
     if (core_in_reset) core_reset_checks();
     else begin
@@ -2788,6 +2914,7 @@ module eru_tb;
       install_set(2, 4);
       for (int i = 0; i < 20; i++) send(random_frame(60, 200, 80));
       drain();
+
       if (first_cycle_transfers == 0) fail("no segment was offered in the first cycle after an initialization");
     endtask
 
@@ -3018,14 +3145,6 @@ module eru_tb;
     endtask
 
     // HOLES AND SPILL CREDITS
-    // Downstream frames with more than 48 bytes in the last segment and upstream multi-segment frames with more than
-    // 8 are marked: they could spill at the largest shift of their direction.
-    static function automatic bit spill_marked(frame_in f);
-      int last;
-      last = (f.data.size() - 1) % 64 + 1;
-      return f.dir ? last > 48 : f.data.size() > 64 && last > 8;
-    endfunction
-
     // out_ready high, no command pending, no frame in flight and the output queue empty.
     static task automatic settle();
       out_mode = 0;
@@ -3043,6 +3162,8 @@ module eru_tb;
       accept_edge.delete();
       accept_frame.delete();
       accept_last.delete();
+      accept_strip.delete();
+      advance_low_at.delete();
       ready_at_edge.delete();
       ready_low_edge.delete();
       foreach (frames[i]) if (i < gaps.size() && gaps[i] > 0) gap_after[frames[i].id] = gaps[i];
@@ -3061,15 +3182,19 @@ module eru_tb;
     endtask
 
     // Every edge from the first segment to two past the last must find in_ready high, except the edge right after
-    // the last segment of a marked frame that found the spill credits taken.
-    static function automatic void check_holes(string name);
-      int marked;
+    // the last segment of a marked frame that found the spill credits taken. A credit comes back 12 cycles after its
+    // mark when the next segment taken, right behind it, is a strip, and is otherwise held for the rest of the burst.
+    // That holds only until the crossbar's report, unless every report comes with an extra queue entry, as on
+    // back-to-back 64-byte downstream frames (queue_full).
+    static function automatic void check_holes(string name, bit queue_full = 0);
+      int returned_at [$];    // edge from which a returned credit can be taken again
+      int held_from [$];      // acceptance edge of each credited mark that waits for the crossbar
+      int busy;
       int first;
       int last;
       bit expect_low [int];
       string pattern;
       string expected;
-      marked = 0;
       if (accept_edge.size() == 0) begin
         fail($sformatf("%s: no segment taken", name));
         return;
@@ -3078,8 +3203,17 @@ module eru_tb;
       last = accept_edge[$];
       foreach (accept_edge[i])
         if (accept_last[i] && spill_marked(accept_frame[i])) begin
-          marked++;
-          if (marked > SPILL_CREDITS) expect_low[accept_edge[i] + 1] = 1;
+          if (!queue_full && held_from.size() > 0 && accept_edge[i] >= held_from[0] + CROSSBAR_HOLD_CYCLES) begin
+            fail($sformatf("%s: the burst outlasts a credit held until the crossbar", name));
+            return;
+          end
+          busy = held_from.size();
+          foreach (returned_at[k]) if (returned_at[k] > accept_edge[i]) busy++;
+          if (busy >= SPILL_CREDITS) expect_low[accept_edge[i] + 1] = 1;
+          else if (i + 1 < accept_edge.size() && accept_edge[i + 1] == accept_edge[i] + 1
+                   && accept_strip[i + 1] == STRIP_YES)
+            returned_at.push_back(accept_edge[i] + CREDIT_HOLD_CYCLES);
+          else held_from.push_back(accept_edge[i]);
         end
       pattern = "";
       for (int e = first; e <= last + 2; e++)
@@ -3106,9 +3240,35 @@ module eru_tb;
       return upstream_frame(sessions[$urandom_range(sessions.size() - 1, 0)], 0, length, 0);
     endfunction
 
+    // An upstream frame of a session whose context forwards, so that it is stripped.
+    static function automatic frame_in strip_frame(int length);
+      session_t s;
+      do s = sessions[$urandom_range(sessions.size() - 1, 0)];
+      while (!contexts[s.ctx].action[0]);
+      return upstream_frame(s, 0, length, 0);
+    endfunction
+
+    // Pairs of a 64-byte downstream frame and a 72-byte upstream frame behind it.
+    static function automatic void add_pairs(ref frame_in frames[$], input int pairs);
+      for (int i = 0; i < pairs; i++) begin
+        frames.push_back(down_frame(64));
+        frames.push_back(strip_frame(72));
+      end
+    endfunction
+
+    // Five 64-byte downstream frames from an empty pipeline: the fifth, and no other, finds the credits taken.
+    static task automatic five_marks(string name);
+      frame_in frames [$];
+      int gaps [$];
+      settle();
+      for (int i = 0; i < 5; i++) frames.push_back(down_frame(64));
+      logged_burst(frames, gaps);
+      check_holes($sformatf("five marks %s", name));
+    endtask
+
     // in_ready may fall only right after the last segment of a marked frame or while a stall by out_ready reaches
     // the ingress, which the latency limit allows 20 cycles. Frames that the latency limit covers must also keep
-    // to the plan's budget of 16 cycles plus 3 behind spill segments.
+    // to the budget of 16 cycles plus 4 behind spill segments.
     static function automatic void check_recovery(string name);
       bit after_marked [int];
       int low_index;
@@ -3141,12 +3301,16 @@ module eru_tb;
       frame_in frames [$];
       int gaps [$];
       int low [$];
-      int first_marked;
+      int mark;
+      int marks;
+      int stall_start;
+      bit stall_covered [int];
+      string pattern;
 
       install_set(8, 16);
 
-      // short bursts from an empty pipeline, over before the first credit can come back
-      for (int kind = 0; kind < 5; kind++) begin
+      // short bursts from an empty pipeline; credits come back only from strips right behind their marks
+      for (int kind = 0; kind < 10; kind++) begin
         settle();
         gaps.delete();
         case (kind)
@@ -3157,16 +3321,38 @@ module eru_tb;
           1: frames = '{down_frame(64), down_frame(64), up_frame(64), down_frame(64), down_frame(64)};
           2: frames = '{down_frame(49), down_frame(48), down_frame(113), up_frame(72), up_frame(73), down_frame(64)};
           3: frames = '{down_frame(64), down_frame(64), up_frame(137), up_frame(73), down_frame(64)};
-          default: begin
+          4: begin
             frames = '{up_frame(73), up_frame(200), down_frame(64), up_frame(137), down_frame(64)};
             gaps = '{1};
           end
+          5: begin
+            frames.delete();
+            add_pairs(frames, 8);
+            frames.push_back(down_frame(64));
+          end
+          6: begin
+            frames.delete();
+            add_pairs(frames, 3);
+            repeat (5) frames.push_back(down_frame(64));
+          end
+          7: begin
+            frames.delete();
+            add_pairs(frames, 4);
+            repeat (3) frames.push_back(down_frame(64));
+            gaps = '{1};
+          end
+          8: begin
+            frames = '{down_frame(64), upstream_frame(unknown_session(), 0, 72, 0)};
+            add_pairs(frames, 3);
+            repeat (3) frames.push_back(down_frame(64));
+          end
+          default: begin
+            frames = '{down_frame(64), strip_frame(64)};
+            add_pairs(frames, 3);
+            repeat (3) frames.push_back(down_frame(64));
+          end
         endcase
         logged_burst(frames, gaps);
-        first_marked = -1;
-        foreach (accept_edge[i])
-          if (first_marked < 0 && accept_last[i] && spill_marked(accept_frame[i])) first_marked = accept_edge[i];
-        if (accept_edge[$] - first_marked >= CREDIT_HOLD_CYCLES) fail($sformatf("burst %0d outlasts a credit", kind));
         check_holes($sformatf("burst %0d", kind));
       end
 
@@ -3176,7 +3362,7 @@ module eru_tb;
       gaps.delete();
       for (int i = 0; i < 40; i++) frames.push_back(down_frame(64));
       logged_burst(frames, gaps);
-      check_holes("back-to-back 64-byte downstream frames");
+      check_holes("back-to-back 64-byte downstream frames", 1);
 
       // one low out_ready cycle at either phase of the frame pattern, then a pause of two or three cycles of the
       // source after one of the 16 frames that follow
@@ -3207,6 +3393,40 @@ module eru_tb;
           logged_burst(frames, gaps, low);
           check_recovery($sformatf("out_ready low for %0d cycles from edge %0d", length, 12 + offset));
         end
+
+      // alternating frames stalled around the sixth mark and its strip, then five marks on their own; the queue
+      // fills from the port register on, so that advance falls some 5 cycles after out_ready
+      for (int length = 1; length <= 12; length++)
+        for (int offset = 0; offset <= 14; offset++) begin
+          settle();
+          frames.delete();
+          gaps.delete();
+          low.delete();
+          add_pairs(frames, 10);
+          for (int e = 0; e < length; e++) low.push_back(15 + offset + e);
+          logged_burst(frames, gaps, low);
+          mark = -1;
+          marks = 0;
+          foreach (accept_edge[i])
+            if (accept_last[i] && spill_marked(accept_frame[i])) begin
+              marks++;
+              if (marks == 6) mark = accept_edge[i];
+            end
+          stall_start = -1;
+          for (int e = mark + 1; e <= mark + 30 && stall_start < 0; e++)
+            if (advance_low_at.exists(e) && !advance_low_at.exists(e - 1)) stall_start = e - mark;
+          if (stall_start >= 0) stall_covered[stall_start] = 1;
+          check_recovery($sformatf("alternating frames with out_ready low for %0d cycles from edge %0d", length,
+                                   15 + offset));
+          five_marks($sformatf("after out_ready low for %0d cycles from edge %0d of alternating frames", length,
+                               15 + offset));
+        end
+      pattern = "";
+      foreach (stall_covered[e]) pattern = {pattern, $sformatf(" %0d", e)};
+      $display("stalls of alternating frames began at these edges after the mark:%s", pattern);
+      // The mark enters the capture stage 9 edges after its acceptance and its strip leaves the correct stage at 12.
+      for (int e = 9; e <= 12; e++)
+        if (!stall_covered.exists(e)) fail($sformatf("no stall began %0d edges after an alternating mark", e));
     endtask
 
     static task automatic finish_run();
@@ -3223,6 +3443,9 @@ module eru_tb;
                ahb_transfers, ahb_errors_seen, commands_accepted, commands_refused, commands_aborted, core_resets);
       $display("reasons 0..7: %0d %0d %0d %0d %0d %0d %0d %0d", reason_count[0], reason_count[1], reason_count[2],
                reason_count[3], reason_count[4], reason_count[5], reason_count[6], reason_count[7]);
+      $display("strips right behind marks %0d, credit returns %0d, dropped reports %0d", strips_behind_marks,
+               credit_returns, reports_dropped);
+      $display("strips one slot behind a mark %0d", strips_after_one_hole);
       if (frames_checked == 0) fail("no frame checked");
       $display("FIGURE cycles %0d", core_cycle);
       run_over = 1;
