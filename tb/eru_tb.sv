@@ -2038,6 +2038,23 @@ module eru_tb;
       return c;
     endfunction
 
+    // A 64-byte downstream frame from an empty pipeline with the given frame right behind it. The mark's credit must
+    // come back from the context stage when returns is set, and otherwise wait for the crossbar.
+    static task automatic behind_mark(frame_in f, bit returns, string name);
+      frame_in frames [$];
+      int gaps [$];
+      int returns_before;
+      settle();
+      returns_before = credit_returns;
+      frames = '{downstream_frame(11'd1, 0, 64, 0), f};
+      logged_burst(frames, gaps);
+      if (accept_edge.size() < 2 || accept_edge[1] != accept_edge[0] + 1)
+        fail($sformatf("%s: %s not taken right behind the mark", name, frame_text(f)));
+      else if (credit_returns - returns_before != int'(returns))
+        fail($sformatf("%s behind a mark: %0d credit returns, expected %0d", name, credit_returns - returns_before,
+                       returns));
+    endtask
+
     static task automatic test_exceptions();
       session_t s [9];
       session_t other;
@@ -2268,6 +2285,24 @@ module eru_tb;
       send(downstream_frame(11'd14, 0, 64, 0));
       drain();
 
+      // behind a credited mark, only a rewritten upstream frame of more than one segment returns the credit
+      behind_mark(upstream_frame(s[3], 2, 100, 0), 1, "rewritten with tags dropped");
+      behind_mark(upstream_frame(s[1], 1, 100, 1), 1, "rewritten with tags kept");
+      behind_mark(upstream_frame(unknown_session(), 1, 100, 0), 0, "unknown session");
+      behind_mark(upstream_frame(s[4], 1, 100, 0), 0, "disabled context");
+      behind_mark(upstream_frame(s[6], 0, 100, 1), 0, "context 0, never written");
+      f = upstream_frame(s[3], 2, 100, 0);
+      set_half(f, 20, 16'h8863);
+      behind_mark(f, 0, "fixed field");
+      f = upstream_frame(s[3], 2, 100, 0);
+      set_half(f, 28, 16'hC021);
+      behind_mark(f, 0, "not IP");
+      behind_mark(upstream_frame(s[3], 2, 64, 0), 0, "one segment");
+      behind_mark(cut_copy(upstream_frame(s[0], 0, 64, 0), 30, "upstream cut short"), 0, "too short");
+      behind_mark(downstream_frame(11'd1, 0, 1515, 0, 1501), 0, "MTU");
+      behind_mark(downstream_frame(11'd8, 1, 200, 0), 0, "downstream disabled");
+      behind_mark(downstream_frame(11'd2, 0, 200, 1), 0, "downstream rewritten");
+
       for (int reason = 0; reason < 8; reason++)
         if (reason_count[reason] == 0) fail($sformatf("no frame left with reason %0d", reason));
     endtask
@@ -2284,6 +2319,9 @@ module eru_tb;
       int start;
       int rewritten_before;
       int found;
+      int holes_before;
+      real rate;
+      real unused;
 
       // lowest way wins, invalid ways never match
       install_context(21, random_context(1, 0, 1, 9216));
@@ -2402,6 +2440,29 @@ module eru_tb;
         s = sessions[$urandom_range(sessions.size() - 1, 0)];
         table_read(OP_KEY_READ, s.bucket, s.way);
       end
+
+      // commands under alternating 72-byte upstream and 64-byte downstream frames at full rate, which leave no
+      // spill hole, so that every command rides a forced hole
+      out_mode = 0;
+      in_gap_pct = 0;
+      in_hole_pct = 0;
+      changes_on = 1;
+      change_gap_max = 0;
+      changes_done = 0;
+      holes_before = strips_after_one_hole;
+      generator_mode = 2;
+      fork
+        change_loop();
+      join_none
+      wait_core(100);
+      measure(3000, rate, unused);
+      changes_on = 0;
+      while (change_busy) @(posedge clk_ahb);
+      generator_mode = 0;
+      drain();
+      $display("segment rate, alternating frames with %0d table commands: %0.2f per 100 cycles", changes_done, rate);
+      if (changes_done < 20) fail($sformatf("only %0d table changes under alternating frames", changes_done));
+      if (strips_after_one_hole == holes_before) fail("no command hole came between a mark and the strip behind it");
     endtask
 
     // ECC
@@ -2493,6 +2554,29 @@ module eru_tb;
       table_read(OP_CTX_READ, 1, 0);
       ctx_write_raw(1, clean);
       send(downstream_frame(11'd1, 0, 64, 0));
+      drain();
+
+      // behind a credited mark: table errors return nothing, a corrected forward bit counts as corrected
+      key_write_raw(s.bucket, s.way, key_word ^ (108'd1 << 5) ^ (108'd1 << 70));
+      behind_mark(upstream_frame(s, 2, 100, 0), 0, "key word uncorrectable");
+      key_write_raw(s.bucket, s.way, key_word);
+      for (int k = 0; k < 4; k++) begin
+        words = clean;
+        words[39 * k + 2] ^= 1'b1;
+        words[39 * k + 33] ^= 1'b1;
+        ctx_write_raw(1, words);
+        behind_mark(upstream_frame(s, 2, 100, 1), 0, $sformatf("context word %0d uncorrectable", k));
+      end
+      words = clean;
+      words[10] ^= 1'b1;
+      ctx_write_raw(1, words);
+      behind_mark(upstream_frame(s, 2, 100, 0), 1, "forward bit 1 read as 0 and corrected");
+      bits[10] = 1'b0;
+      for (int k = 0; k < 4; k++) words[39 * k +: 39] = ctx_encode(bits[32 * k +: 32]);
+      words[10] ^= 1'b1;
+      ctx_write_raw(1, words);
+      behind_mark(upstream_frame(s, 2, 100, 0), 0, "forward bit 0 read as 1 and corrected");
+      ctx_write_raw(1, clean);
       drain();
 
       // random raw words
@@ -2853,6 +2937,9 @@ module eru_tb;
     static task automatic test_reset_core();
       real offset;
       bit [31:0] value;
+      int returns;
+      int start;
+      int mark;
 
       // idle, at the minimum length, at several phases of both clocks; tables come back empty
       install_set(4, 8);
@@ -2915,6 +3002,31 @@ module eru_tb;
       for (int i = 0; i < 20; i++) send(random_frame(60, 200, 80));
       drain();
 
+      // falling at each cycle from 6 before to 3 after the edge that loads a credit return; the five marks after
+      // the initialization must find exactly four credits
+      for (int offset = -6; offset <= 3; offset++) begin
+        settle();
+        returns = credit_returns;
+        start = in_firsts;
+        send(down_frame(64));
+        send(strip_frame(72));
+        while (in_firsts < start + 2) @(negedge clk_core);
+        mark = expect_q[expect_q.size() - 2].accept_cycle;
+        if (expect_q[$].accept_cycle != mark + 1) fail("strip not taken right behind its mark");
+        while (core_cycle < mark + RETURN_STAGE_EDGES + offset) @(negedge clk_core);
+        #(0.2 * core_period);
+        returns = credit_returns - returns;
+        core_reset(min_reset_ns);
+        in_queue.delete();
+        in_active = 0;
+        if (returns != int'(offset >= 0))
+          fail($sformatf("%0d credit returns before a core reset %0d cycles from the return's edge", returns, offset));
+        wait_for_init();
+        wait_ready();
+        forget_tables();
+        install_set(2, 4);
+        five_marks($sformatf("after a core reset %0d cycles from a credit return", offset));
+      end
       if (first_cycle_transfers == 0) fail("no segment was offered in the first cycle after an initialization");
     endtask
 
