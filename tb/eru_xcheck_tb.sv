@@ -13,6 +13,11 @@ module eru_xcheck_tb;
   localparam int  INIT_CYCLES = 2048;
   localparam int  INIT_LATE_CYCLES = 2056;
   localparam int  RUN_CYCLES = 2300;          // clk_core cycles at most until the table initialization ends
+  localparam int  BURST = 6;                  // frames of each kind behind marks
+  localparam int  OFFER_CYCLES = 40;
+  localparam int  SEGMENTS = 1 + 5 * BURST;
+  localparam logic [511:0] FRAME_DATA = {48'hFFFF_FFFF_FFFF, 48'h0200_0000_0001, 16'h8864, 16'h1100, 16'h1234,
+                                         16'h002A, 16'h0021, 16'h4500, 16'h0028, 304'd0};
 
   // DUT
   logic         clk_core = 0;
@@ -24,6 +29,7 @@ module eru_xcheck_tb;
   logic         in_sop = 0;
   logic         in_eop = 0;
   logic [511:0] in_data = '0;
+  logic         in_dir = 0;
   logic         out_valid;
   logic         out_sop;
   logic         out_eop;
@@ -48,7 +54,7 @@ module eru_xcheck_tb;
     .in_eop        (in_eop),
     .in_empty      (6'd0),
     .in_data       (in_data),
-    .in_dir        (1'b0),
+    .in_dir        (in_dir),
     .in_ctx        (11'd0),
     .out_valid     (out_valid),
     .out_ready     (1'b1),
@@ -139,6 +145,23 @@ module eru_xcheck_tb;
                      ahb_reset_released ? "after the AHB reset with no transfer" : "during the AHB reset"));
   end
 
+  // Offers one segment from just after an edge until an edge takes it, for OFFER_CYCLES at most.
+  task automatic offer(logic dir, logic sop, logic eop);
+    int cycles;
+    in_valid = 1;
+    in_dir = dir;
+    in_sop = sop;
+    in_eop = eop;
+    in_data = FRAME_DATA;
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+    end while (in_ready !== 1'b1 && cycles < OFFER_CYCLES);
+    if (in_ready !== 1'b1) fail($sformatf("segment not taken in %0d clk_core cycles", OFFER_CYCLES));
+    #0.1;
+  endtask
+
   // RESETS FROM AN UNKNOWN STATE
   // Both resets fall together, the AHB reset in step with clk_ahb and the core reset just after that edge.
   initial begin
@@ -163,22 +186,27 @@ module eru_xcheck_tb;
     @(posedge clk_core);
     core_edges_since_end = 0;
 
-    // one frame once the table initialization has ended, an upstream frame of an unknown session
+    // once the table initialization has ended, an upstream frame of an unknown session, then two-segment upstream
+    // frames of unknown sessions right behind marks. The first ones come before any context read, so their credit
+    // return is decided beside context words that are still unknown; the later ones follow 64-byte downstream frames.
     while (ready_rise_cycle < 0 && core_edges_since_end < RUN_CYCLES) @(posedge clk_core);
     #0.1;
-    in_valid = 1;
-    in_sop = 1;
-    in_eop = 1;
-    in_data = {48'hFFFF_FFFF_FFFF, 48'h0200_0000_0001, 16'h8864, 16'h1100, 16'h1234, 16'h002A, 16'h0021,
-               16'h4500, 16'h0028, 304'd0};
-    do @(posedge clk_core); while (in_ready !== 1'b1);
-    #0.1;
+    offer(0, 1, 1);
+    for (int i = 0; i < BURST; i++) begin
+      offer(0, 1, 0);
+      offer(0, 0, 1);
+    end
+    for (int i = 0; i < BURST; i++) begin
+      offer(1, 1, 1);
+      offer(0, 1, 0);
+      offer(0, 0, 1);
+    end
     in_valid = 0;
     in_sop = 0;
     in_eop = 0;
     in_data = '0;
     repeat (60) @(posedge clk_core);
-    if (segments_out != 1) fail($sformatf("%0d segments left for the one frame sent", segments_out));
+    if (segments_out != SEGMENTS) fail($sformatf("%0d segments left for the %0d sent", segments_out, SEGMENTS));
     if (ready_rise_cycle < 0) fail($sformatf("in_ready still low %0d clk_core cycles after the resets", RUN_CYCLES));
     else if (ready_rise_cycle < INIT_CYCLES || ready_rise_cycle > INIT_LATE_CYCLES)
       fail($sformatf("in_ready rose %0d clk_core cycles after rst_core_n rose", ready_rise_cycle));
