@@ -37,8 +37,8 @@ signoff: final handoff-eru
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # OWN CHECKS
-# The alternating growth case runs outside the sign-off bench while it is a listed miss,
-# so that the mutant and coverage checks can run on a passing bench.
+# The alternating growth case is also a run of the sign-off bench. This target runs it alone and
+# prints its rate.
 .PHONY: check-alternating
 check-alternating: $(SIM_DIR)/verilator/eru_tb
 	$(SIM_DIR)/verilator/eru_tb +test=alternating +period_ns=1.0 > $(SIM_DIR)/alternating.log 2>&1; \

@@ -67,7 +67,8 @@
       "+test=ahb",
       "+test=model",
       "+test=random +seed=7",
-      "+test=holes"
+      "+test=holes",
+      "+test=alternating"
     ]
   },
   "spec": "doc/interface.rst",
