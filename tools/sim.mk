@@ -11,7 +11,7 @@ SIM_CELLS     := $(SIM_DIR)/cells.sv
 SIM_SOURCES   := $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 # The runs of design.json: test name, then its seed when it has one.
-RUNS ?= workload stalls:3 exceptions tables ecc reset_core reset_ahb reset_both ahb model random:7 holes
+RUNS ?= workload stalls:3 exceptions tables ecc reset_core reset_ahb reset_both ahb model random:7 holes alternating
 
 # Behavioural clock gate cell in place of the kit's, for runs outside sign-off, which takes its own from Liberty.
 $(SIM_CELLS):
