@@ -129,10 +129,12 @@ must show it.
      - Fixed growth holes keep mixed traffic below 99.5 segments per 100 cycles,
        and alternating 72-byte upstream and 64-byte downstream frames at 75.
      - serious
-     - Spill credits and a six-entry output queue take spills into the free
-       first cycles of shrinking frames; holes only when the credits are spent.
-     - bench ``test=workload`` (99.70); the alternating case reaches 85.72 and is
-       a listed miss (``make check-alternating``)
+     - Spill credits and an output queue take spills into the free first
+       cycles of shrinking frames; holes only when the credits are spent. A
+       strip right behind a credited mark returns its credit from the context
+       stage, with four credits and a seven-entry queue (run r06).
+     - bench ``test=workload`` (99.90); the alternating case reaches 100.00
+       (``make check-alternating``; 85.72 with the first design)
    * - R4
      - 2,048 sessions hashed at random leave about 20% without a way.
      - serious

@@ -63,8 +63,9 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 11,779
    * - r06
-     - 9e9fd56
-     - alternating traffic: attempt 1 measured, attempt 2 planned (no RTL)
+     - 9e9fd56, 6bed0f4
+     - alternating traffic: attempt 1 measured, attempt 2 planned, built and
+       routed
      - 
      - 
      - 

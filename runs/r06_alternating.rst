@@ -225,12 +225,60 @@ change is one gate on the D input of ``s1_mark``. The seventh queue entry adds
 about 540 flops and one term to the queue's read select. None of this is
 placed yet.
 
+Attempt 2 built
+---------------
+
+The RTL of attempt 2 followed the review of its plan (rows R5 to R13 of the
+design review), and the testbench was changed from the plan by its own author.
+Figures from the bench in the simulator and from the flow on the frozen outline
+(commit 6bed0f4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt 1
+     - attempt 2
+   * - alternating 72/64-byte frames, segments per 100 cycles
+     - 85.72
+     - 100.00
+   * - mixed workload, segment rate
+     - 99.70
+     - 99.90
+   * - mixed workload, lookup rate
+     - 100.00
+     - 100.00
+   * - first-segment latency, worst, cycles
+     - 19
+     - 20
+   * - synthesized cells, registers
+     - 54,256, 18,098
+     - 58,450, 18,640
+   * - cell area after synthesis
+     - 33,296.6 um2
+     - 33,682.1 um2
+   * - starting utilization at the floorplan stage
+     - 45.96%
+     - 46.52%
+
+Most of the added cells are the seventh queue entry (542 flops) and its wider
+read select. The starting utilization is now 0.02 points above the 46.5% that
+the specification's 46% allows, and stays a listed miss, because the outline is
+frozen and the entry is what keeps ``advance`` high under four credits.
+
+The larger design left one M6 edge over the key SRAM band overflowed by one track
+in global routing. M6 is the only horizontal layer over the band and no pins lie
+there, so its global-route reserve went from 0.2 to 0.1, and the layout routed
+with no overflow and no DRC. The flow's own figures on the routed layout were
+setup +171.2 ps and hold -5.9 ps (its extraction). A sign-off timing run on that
+layout (``--only slack,electrical,clocks,equiv``) passed setup and hold in the
+functional mode and failed removal in shift mode by 2 to 9 ps at the reset
+synchronizer's asynchronous release flops. That miss is taken up with the hold
+repair work.
+
 Not run
 -------
 
-- The RTL of attempt 2, its bench runs and its placed timing.
-- The model does not model table commands, forced holes or resets. Attempt 2
-  makes no holes that attempt 1 did not make and removes some spill holes, so a
-  waiting command relies on the forced hole after 16 cycles, which is unchanged.
-- The bench's latency budget (``SPILL_CREDITS`` in the testbench, 16 + 3) must
-  become 16 + 4 with the RTL.
+- The model does not model table commands, forced holes or resets. The bench
+  covers them (``test=tables`` under alternating traffic, ``test=reset_core``
+  around a credit return).
