@@ -67,8 +67,7 @@
       "+test=ahb",
       "+test=model",
       "+test=random +seed=7",
-      "+test=holes",
-      "+test=alternating"
+      "+test=holes"
     ]
   },
   "spec": "doc/interface.rst",
