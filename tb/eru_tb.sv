@@ -321,6 +321,17 @@ module eru_tb;
     return rewritten == entry.cand.size() ? STRIP_YES : STRIP_EITHER;
   endfunction
 
+  // The credit signals are copied into these by a probe that the own simulator runs bind into the design. Without
+  // the probe the monitor does not run, and every check that needs it is counted as skipped.
+  bit   credit_probe_on = 0;
+  logic probe_credit_return;
+  logic probe_s1_mark;
+  logic probe_mark_pend;
+  logic probe_advance;
+  bit   credit_skip_noted = 0;
+  int   credit_edges_skipped = 0;
+  int   credit_checks_skipped = 0;
+
   int  last_accept_cycle = -10;
   bit  last_accept_marked = 0;    // the segment taken then ended a marked frame
   int  return_due [$];            // advance edges left until an expected credit_return
@@ -352,6 +363,12 @@ module eru_tb;
     bit dropped;
     bit due;
     bit either;
+    if (!credit_probe_on) begin
+      if (!credit_skip_noted) $display("credit monitor not run: the design's credit signals are not probed");
+      credit_skip_noted = 1;
+      if (!core_in_reset) credit_edges_skipped++;
+      return;
+    end
     if (core_in_reset) begin
       credit_monitor_clear();
       return;
@@ -359,8 +376,8 @@ module eru_tb;
     if (credit_watch) begin
       edge_advanced = advance_next;
       if (admission_log_on && !edge_advanced) advance_low_at[core_cycle] = 1;
-      returned = dut.u_ctx.credit_return === 1'b1;
-      dropped = report_next && dut.u_xbar.s1_mark !== 1'b1;
+      returned = probe_credit_return === 1'b1;
+      dropped = report_next && probe_s1_mark !== 1'b1;
       if (edge_advanced) begin
         foreach (return_due[i]) return_due[i]--;
         foreach (report_due[i]) report_due[i]--;
@@ -390,15 +407,15 @@ module eru_tb;
       end
       if (returned) report_due.push_back(REPORT_DROP_EDGES);
     end
-    advance_next = dut.advance === 1'b1;
-    report_next = advance_next && dut.u_xbar.mark_pend === 1'b1;
+    advance_next = probe_advance === 1'b1;
+    report_next = advance_next && probe_mark_pend === 1'b1;
     credit_watch = 1;
   endfunction
 
   // A segment taken right after the marked last segment of a frame: the mark held a credit, or a hole would have
   // come between them.
   function automatic void credit_follow(int strip, bit marked);
-    if (strip != STRIP_NO && last_accept_marked && core_cycle == last_accept_cycle + 1) begin
+    if (credit_probe_on && strip != STRIP_NO && last_accept_marked && core_cycle == last_accept_cycle + 1) begin
       strips_behind_marks++;
       return_due.push_back(RETURN_STAGE_EDGES - (edge_advanced ? 1 : 0));
       return_either.push_back(strip == STRIP_EITHER);
@@ -2050,6 +2067,8 @@ module eru_tb;
       logged_burst(frames, gaps);
       if (accept_edge.size() < 2 || accept_edge[1] != accept_edge[0] + 1)
         fail($sformatf("%s: %s not taken right behind the mark", name, frame_text(f)));
+      else if (!credit_probe_on)
+        credit_checks_skipped++;
       else if (credit_returns - returns_before != int'(returns))
         fail($sformatf("%s behind a mark: %0d credit returns, expected %0d", name, credit_returns - returns_before,
                        returns));
@@ -3019,7 +3038,9 @@ module eru_tb;
         core_reset(min_reset_ns);
         in_queue.delete();
         in_active = 0;
-        if (returns != int'(offset >= 0))
+        if (!credit_probe_on)
+          credit_checks_skipped++;
+        else if (returns != int'(offset >= 0))
           fail($sformatf("%0d credit returns before a core reset %0d cycles from the return's edge", returns, offset));
         wait_for_init();
         wait_ready();
@@ -3537,8 +3558,11 @@ module eru_tb;
       foreach (stall_covered[e]) pattern = {pattern, $sformatf(" %0d", e)};
       $display("stalls of alternating frames began at these edges after the mark:%s", pattern);
       // The mark enters the capture stage 9 edges after its acceptance and its strip leaves the correct stage at 12.
-      for (int e = 9; e <= 12; e++)
-        if (!stall_covered.exists(e)) fail($sformatf("no stall began %0d edges after an alternating mark", e));
+      if (!credit_probe_on)
+        credit_checks_skipped++;
+      else
+        for (int e = 9; e <= 12; e++)
+          if (!stall_covered.exists(e)) fail($sformatf("no stall began %0d edges after an alternating mark", e));
     endtask
 
     static task automatic finish_run();
@@ -3555,8 +3579,11 @@ module eru_tb;
                ahb_transfers, ahb_errors_seen, commands_accepted, commands_refused, commands_aborted, core_resets);
       $display("reasons 0..7: %0d %0d %0d %0d %0d %0d %0d %0d", reason_count[0], reason_count[1], reason_count[2],
                reason_count[3], reason_count[4], reason_count[5], reason_count[6], reason_count[7]);
-      $display("strips right behind marks %0d, credit returns %0d, dropped reports %0d", strips_behind_marks,
-               credit_returns, reports_dropped);
+      if (credit_probe_on)
+        $display("strips right behind marks %0d, credit returns %0d, dropped reports %0d", strips_behind_marks,
+                 credit_returns, reports_dropped);
+      else
+        $display("credit checks skipped: %0d edges, %0d test checks", credit_edges_skipped, credit_checks_skipped);
       $display("strips one slot behind a mark %0d", strips_after_one_hole);
       if (frames_checked == 0) fail("no frame checked");
       $display("FIGURE cycles %0d", core_cycle);
