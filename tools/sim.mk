@@ -6,11 +6,13 @@ SIM_SEED      ?= 1
 SIM_PACKAGES  := rtl/eru_pkg.sv $(wildcard rtl/eru_secded_pkg.sv)
 SIM_RTL       := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS    := $(sort $(wildcard tb/models/*.sv))
-SIM_BENCH     := model/eru_model_pkg.sv tb/eru_tb.sv
+# The credit probe reaches into the design, so the sign-off bench goes without it and these runs add it.
+SIM_PROBE     := tb/eru_credit_probe.sv
+SIM_BENCH     := model/eru_model_pkg.sv tb/eru_tb.sv $(SIM_PROBE)
 SIM_CELLS     := $(SIM_DIR)/cells.sv
 SIM_SOURCES   := $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
-# The runs of design.json: test name, then its seed when it has one.
+# The runs of design.json and the alternating run: test name, then its seed when it has one.
 RUNS ?= workload stalls:3 exceptions tables ecc reset_core reset_ahb reset_both ahb model random:7 holes alternating
 
 # Behavioural clock gate cell in place of the kit's, for runs outside sign-off, which takes its own from Liberty.
@@ -49,6 +51,48 @@ sim-verilator: $(SIM_DIR)/verilator/eru_tb
 	    "$$(grep '^FIGURE' $(SIM_DIR)/verilator/$$name.log | grep -v 'FIGURE cycles' | tr '\n' ' ')"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
+
+# CREDIT MONITOR CHECK
+# The bench with the probe on a copy of the RTL whose crossbar keeps the report of a mark that returned its credit
+# must fail in the credit monitor. Without the probe the bench must say once that the monitor did not run.
+CREDIT_DIR     := $(SIM_DIR)/credit
+CREDIT_BAD_RTL := $(CREDIT_DIR)/no_drop/rtl
+CREDIT_TEST    := exceptions
+
+# $(1): folder of the RTL, $(2): bench files, $(3): name of the build and its log
+define credit_run
+	mkdir -p $(CREDIT_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(CREDIT_DIR)/$(3)_obj -o ../$(3)_tb \
+	  $(1)/eru_pkg.sv $(1)/eru_secded_pkg.sv $$(ls $(1)/*.sv | grep -v -e '/eru_pkg.sv$$' -e '/eru_secded_pkg.sv$$') \
+	  $(SIM_MODELS) $(SIM_CELLS) $(2) > $(CREDIT_DIR)/$(3)_build.log 2>&1 \
+	  || (grep -m 5 '%Error' $(CREDIT_DIR)/$(3)_build.log; false)
+	$(CREDIT_DIR)/$(3)_tb +verilator+seed+1 +test=$(CREDIT_TEST) +period_ns=$(SIM_PERIOD_NS) > $(CREDIT_DIR)/$(3).log 2>&1; \
+	  echo "exit $$?" >> $(CREDIT_DIR)/$(3).log
+endef
+
+.PHONY: check-credit-monitor-test
+check-credit-monitor-test: $(SIM_CELLS)
+	rm -rf $(CREDIT_BAD_RTL) && mkdir -p $(CREDIT_BAD_RTL) && cp rtl/*.sv $(CREDIT_BAD_RTL)/
+	sed -i 's/s1_mark <= mark_pend & ~(in_valid & ~emit);/s1_mark <= mark_pend;/' $(CREDIT_BAD_RTL)/eru_xbar.sv
+	@test "$$(diff rtl/eru_xbar.sv $(CREDIT_BAD_RTL)/eru_xbar.sv | grep -c '^<')" = 1 \
+	  || (echo 'check-credit-monitor-test: the report drop to remove was not found'; false)
+	$(call credit_run,$(CREDIT_BAD_RTL),$(SIM_BENCH),no_drop)
+	$(call credit_run,rtl,$(filter-out $(SIM_PROBE),$(SIM_BENCH)),no_probe)
+	@grep -E '^ERROR' $(CREDIT_DIR)/no_drop.log | head -3
+	@grep -E '^credit (monitor not run|checks skipped)' $(CREDIT_DIR)/no_probe.log
+	@failed=0; \
+	if grep -qx 'BENCH FAIL' $(CREDIT_DIR)/no_drop.log \
+	  && grep -q 'ERROR.*the crossbar reported a mark whose credit came back' $(CREDIT_DIR)/no_drop.log; then \
+	  echo 'check-credit-monitor-test: the copy without the report drop fails in the credit monitor'; \
+	else echo 'check-credit-monitor-test: the copy without the report drop was not caught, see $(CREDIT_DIR)/no_drop.log'; \
+	  failed=1; fi; \
+	if grep -qx 'BENCH PASS' $(CREDIT_DIR)/no_probe.log \
+	  && [ "$$(grep -c "^credit monitor not run: the design's credit signals are not probed$$" $(CREDIT_DIR)/no_probe.log)" = 1 ] \
+	  && grep -Eq '^credit checks skipped: [1-9][0-9]* edges, [1-9][0-9]* test checks$$' $(CREDIT_DIR)/no_probe.log; then \
+	  echo 'check-credit-monitor-test: the bench without the probe runs and reports the monitor as not run'; \
+	else echo 'check-credit-monitor-test: the bench without the probe did not report the monitor as not run, see $(CREDIT_DIR)/no_probe.log'; \
+	  failed=1; fi; \
+	[ $$failed = 0 ] && echo 'check-credit-monitor-test: PASS'
 
 # POPPY
 POPPY_FLAGS := --timescale 1ns/1ps --top eru_tb --build-threads $(SIM_THREADS)
