@@ -23,7 +23,7 @@ test: signoff-function
 	$(MAKE) equivalence equivalence-test
 	$(MAKE) early
 	$(MAKE) check-floorplan-test
-	$(MAKE) check-scan-test check-xprop-test
+	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails; the target fails if any did.

@@ -64,8 +64,11 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make test` is the test command that CI runs: sign-off's lock, design, bench,
   coverage and mutant checks, synthesis, floorplan and placement, equivalence of
   the placed netlist with the RTL, the early sign-off on the placed DEF, and the
-  floorplan check, the scan shift simulation and the four-state reset check,
-  each with its bad-input cases.
+  floorplan check, the scan shift simulation, the four-state reset check and
+  the testbench's credit monitor, each with its bad-input cases. The credit
+  monitor reads four signals inside the design through a probe
+  (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
+  so it does not run in the sign-off bench, which treats the design as a black box.
 - `make signoff` rebuilds the block to GDS, runs the whole sign-off and then
   the own checks.
 - `make check-alternating` runs the alternating growth case.
