@@ -2057,13 +2057,31 @@ module eru_tb;
 
     // A 64-byte downstream frame from an empty pipeline with the given frame right behind it. The mark's credit must
     // come back from the context stage when returns is set, and otherwise wait for the crossbar.
+    // Marked 64-byte frames follow until the credits are spent and the mark's credit would be free again if it had
+    // come back, so that a wrong return shows in the holes. They stop before the crossbar's report could free it.
     static task automatic behind_mark(frame_in f, bit returns, string name);
       frame_in frames [$];
       int gaps [$];
       int returns_before;
+      int offset;
+      int spent;
+      bit hole;
       settle();
       returns_before = credit_returns;
       frames = '{downstream_frame(11'd1, 0, 64, 0), f};
+
+      // marks that spend the credits
+      offset = segment_count(f.data.size());
+      spent = spill_marked(f) ? 2 : 1;
+      hole = 0;
+      if (offset <= 4)
+        while (offset + 1 + hole < CROSSBAR_HOLD_CYCLES - 1) begin
+          offset += 1 + hole;
+          frames.push_back(downstream_frame(11'd1, 0, 64, 0));
+          hole = spent >= SPILL_CREDITS;
+          if (!hole) spent++;
+        end
+
       logged_burst(frames, gaps);
       if (accept_edge.size() < 2 || accept_edge[1] != accept_edge[0] + 1)
         fail($sformatf("%s: %s not taken right behind the mark", name, frame_text(f)));
@@ -2072,6 +2090,7 @@ module eru_tb;
       else if (credit_returns - returns_before != int'(returns))
         fail($sformatf("%s behind a mark: %0d credit returns, expected %0d", name, credit_returns - returns_before,
                        returns));
+      if (frames.size() > 2) check_holes($sformatf("%s behind a mark", name));
     endtask
 
     static task automatic test_exceptions();
@@ -2579,6 +2598,9 @@ module eru_tb;
       key_write_raw(s.bucket, s.way, key_word ^ (108'd1 << 5) ^ (108'd1 << 70));
       behind_mark(upstream_frame(s, 2, 100, 0), 0, "key word uncorrectable");
       key_write_raw(s.bucket, s.way, key_word);
+      key_write_raw(t.bucket, t.way, key_encode(session_key(t)) ^ (108'd1 << 9) ^ (108'd1 << 81));
+      behind_mark(upstream_frame(s, 2, 100, 0), 0, "key hit beside an uncorrectable way");
+      key_write_raw(t.bucket, t.way, key_encode(session_key(t)));
       for (int k = 0; k < 4; k++) begin
         words = clean;
         words[39 * k + 2] ^= 1'b1;
