@@ -42,14 +42,15 @@ EQUIV_FAULT_REGISTER := u_xbar.s2_older_valid
 # One proof in FOLDER: the reference, the synthesis stages and the netlist go to
 # FOLDER/in, and the checker runs in the real folder behind the build link,
 # since it refuses a path through a link and inputs beside its job.
-# $(call equiv_run,FOLDER,REFERENCE_OPTIONS,NETLIST_COMMAND,EXPECTED_EXIT,STAMP)
+# A revision passes its own RTL files and synthesis stages as RTL and STAGES.
+# $(call equiv_run,FOLDER,REFERENCE_OPTIONS,NETLIST_COMMAND,EXPECTED_EXIT,STAMP[,RTL,STAGES])
 define equiv_run
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) $(2) \
-	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIV_RTL) > $(1)/ref.log 2>&1 \
+	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(or $(6),$(EQUIV_RTL)) > $(1)/ref.log 2>&1 \
 	  || { cat $(1)/ref.log; exit 1; }
-	cp -r $(EQUIV_STAGES) $(1)/in/stages
+	cp -r $(or $(7),$(EQUIV_STAGES)) $(1)/in/stages
 	$(3)
 	{ echo "input_paths:"; \
 	  echo "  - [in/ref.v, in/ref.v.boxes]"; \
@@ -103,3 +104,51 @@ $(EQUIV_DIR)/fault/refuted: $(EQUIV_SYNTH_NETLIST) $(EQUIV_RTL) $(EQUIV_FILES) |
 
 equivalence-test: equivalence-synth $(EQUIV_DIR)/fault/refuted
 	@echo "inverted gate: $$(cat $(EQUIV_DIR)/fault/refuted)"
+
+# REVISIONS
+# The base's synthesized netlist against a revision's, with registers paired by
+# name, gives the points whose logic the revision changed. The run must find a
+# difference and list all of them.
+EQUIV_DIFFERENCES := 500
+equiv_revision_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tools/equiv.mk tools/equiv_points.py
+	rm -rf build/$*/equiv/diff
+	mkdir -p build/$*/equiv/diff/in
+	cp $(EQUIV_SYNTH_NETLIST) build/$*/equiv/diff/in/base.v
+	cp $< build/$*/equiv/diff/in/revision.v
+	{ echo "input_paths: [in/base.v, in/revision.v]"; \
+	  echo "verilog_design1_top: $(EQUIV_TOP)"; \
+	  echo "verilog_design2_top: $(EQUIV_TOP)"; \
+	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk_core, clk_ahb]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "max_reported_differences: $(EQUIV_DIFFERENCES)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > build/$*/equiv/diff/job.yaml
+	@cd $$(readlink -f build/$*/equiv/diff) || exit 1; \
+	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	echo "build/$*/equiv/diff: exit $$status, $$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //')"; \
+	if [ $$status -ne 1 ]; then tail -5 run.log; echo "expected exit 1, a difference"; exit 1; fi
+	$(PYTHON) tools/equiv_points.py build/$*/equiv/diff/report.json > $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@echo "$@: $$(grep -c . $@) changed points"
+
+# A revision's final netlist against its patched RTL, scan outputs, taps and
+# fill taken off as for the placed netlist.
+EQUIV_PHYSICAL_CELLS := --cell TAPCELL_ASAP7_75t_R $(foreach vt,R L SL, \
+  --cell FILLER_ASAP7_75t_$(vt) --cell FILLERxp5_ASAP7_75t_$(vt))
+build/%/equiv/final/proved: build/%/flow/6_final.def build/%/synth/eru.synth.v build/%/src/design.json \
+  $(EQUIV_FILES)
+	@test -f build/$*/flow/6_final.v && test ! build/$*/flow/6_final.def -nt build/$*/flow/6_final.v \
+	  || { echo "build/$*/flow/6_final.v is missing or older than its DEF"; exit 1; }
+	$(call equiv_run,$(@D),--remove-port scan_out, \
+	  $(PYTHON) tools/equiv_netlist.py strip build/$*/flow/6_final.v $(@D)/in/net.v --top $(EQUIV_TOP) \
+	    --port scan_out $(EQUIV_PHYSICAL_CELLS),0,proved,$(call equiv_revision_rtl,build/$*/src/design.json),build/$*/synth/stages)
+
+equivalence-%: build/%/equiv/final/proved
+	@echo "$* final netlist: $$(cat $<)"

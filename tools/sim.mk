@@ -122,19 +122,23 @@ sim-poppy sim-poppy-random: $(SIM_DIR)/poppy/sources.f
 XCHECK_DIR     := $(SIM_DIR)/xcheck
 XCHECK_FLAGS   := --timescale 1ns/1ps --top eru_xcheck_tb --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 XCHECK_BAD_RTL := $(XCHECK_DIR)/no_reset/rtl
+# A revision's patched copy passes its own folders.
+XCHECK_RTL    ?= rtl
+XCHECK_TB     ?= tb
 
 # $(1): folder of the RTL, $(2): log
 define xcheck_run
 	mkdir -p $(dir $(2))
 	{ printf '%s\n' $(abspath $(1)/eru_pkg.sv $(1)/eru_secded_pkg.sv); \
 	  ls $(abspath $(1))/*.sv | grep -v -e '/eru_pkg.sv$$' -e '/eru_secded_pkg.sv$$'; \
-	  printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_CELLS) tb/eru_xcheck_tb.sv); } > $(2:.log=.f)
+	  printf '%s\n' $(abspath $(sort $(wildcard $(XCHECK_TB)/models/*.sv)) $(SIM_CELLS) $(XCHECK_TB)/eru_xcheck_tb.sv); \
+	} > $(2:.log=.f)
 	poppy sim $(XCHECK_FLAGS) -f $(2:.log=.f) > $(2) 2>&1; echo "exit $$?" >> $(2)
 endef
 
 .PHONY: check-xprop check-xprop-test
 check-xprop: $(SIM_CELLS)
-	$(call xcheck_run,rtl,$(XCHECK_DIR)/rtl.log)
+	$(call xcheck_run,$(XCHECK_RTL),$(XCHECK_DIR)/rtl.log)
 	@grep -E '^(ERROR|resets|out_host)' $(XCHECK_DIR)/rtl.log | head -12
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/rtl.log && grep -qx 'exit 0' $(XCHECK_DIR)/rtl.log \
 	  && echo 'check-xprop: PASS' || (echo 'check-xprop: FAIL, see $(XCHECK_DIR)/rtl.log'; false)
@@ -159,6 +163,7 @@ SCAN_DIR     := $(SIM_DIR)/scan
 SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_FLAGS   := --timescale 1ns/1ps --top eru_scan_tb --build-threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify
 SCAN_BREAK   := 12 200
+SCAN_TB      ?= tb
 
 # The kit's models cover the RVT cells only. The LVT and SLVT cells behave alike, so the copy that is simulated
 # names the RVT cells instead. $(1): netlist, $(2): log
@@ -168,7 +173,8 @@ define scan_run
 	test -d $(SCAN_KIT) || (echo 'cell models $(SCAN_KIT) are missing'; false)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2:.log=.v)
 	{ ls $(SCAN_KIT)/asap7sc7p5t_*_RVT_*.v; echo $(SCAN_KIT)/empty.v; \
-	  printf '%s\n' $(abspath $(SIM_MODELS) $(2:.log=.v) tb/eru_scan_tb.sv); } > $(2:.log=.f)
+	  printf '%s\n' $(abspath $(sort $(wildcard $(SCAN_TB)/models/*.sv)) $(2:.log=.v) $(SCAN_TB)/eru_scan_tb.sv); \
+	} > $(2:.log=.f)
 	{ counts=$$(python3 scripts/scan_domains.py $(1)) && echo "netlist $(1): $$counts" \
 	  && poppy sim $(SCAN_FLAGS) -f $(2:.log=.f) $$counts; } > $(2) 2>&1; echo "exit $$?" >> $(2)
 endef
