@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include tools/sim.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/eru.toml

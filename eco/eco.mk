@@ -1,0 +1,98 @@
+# ECO REVISIONS
+# A revision is a folder eco/REV with patches against the frozen sources. Its
+# copy of the sources, its synthesis and its layout go to build/REV, and the
+# base in build/flow stays as it is.
+.SECONDEXPANSION:
+
+ECO_REVISIONS := $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
+ECO_COPIED := $(shell find rtl tb model -type f) doc/interface.rst design.json
+ECO_BUDGET := 500
+ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl scripts/eco_cone.py
+eco_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Every step of a revision is kept, though make reaches it by a chain of patterns.
+.PRECIOUS: build/%/src/design.json build/%/synth/eru.synth.v build/%/synth/changed.txt build/%/flow/6_final.def \
+  build/%/flow/6_final.gds build/%/flow/6_final.png build/%/flow/reports/eco_count.rpt \
+  build/%/equiv/final/proved
+
+.PHONY: $(ECO_REVISIONS) $(addprefix check-,$(ECO_REVISIONS)) eco-count-test
+
+# PATCHED SOURCES
+# The patches of a revision apply in name order to a copy of rtl/, tb/,
+# model/, the specification and design.json, whose paths then point into
+# the copy.
+build/%/src/design.json: $$(sort $$(wildcard eco/$$*/*.patch)) $(ECO_COPIED) scripts/eco_design.py
+	rm -rf build/$*/src
+	mkdir -p build/$*/src/doc
+	cp -r rtl tb model design.json build/$*/src/
+	cp doc/interface.rst build/$*/src/doc/
+	@for patch in $(sort $(wildcard eco/$*/*.patch)); do \
+	  echo "patch $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -s -d build/$*/src -i $(CURDIR)/$$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_design.py $@ build/$*/src
+
+# SYNTHESIS OF THE PATCHED RTL
+build/%/synth/eru.synth.v: build/%/src/design.json $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTH) $@ $(@D)/stages $(@D)/reports constraints/eru_func.sdc $(call eco_files,$<) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# ECO STAGE
+# The equivalence run of the base's synthesis against the revision's names the
+# points whose logic changed (changed.txt). Their cones are copied from the
+# revision's synthesis into the base's routed database.
+build/%/flow/6_final.def: build/%/synth/eru.synth.v build/%/synth/changed.txt $(SYNTH_DIR)/eru.synth.v \
+  $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
+	mkdir -p $(@D)/reports
+	$(PYTHON) scripts/eco_cone.py $(SYNTH_DIR)/eru.synth.v $< --points build/$*/synth/changed.txt \
+	  --prefix $* --max-cells $(ECO_BUDGET) --out $(@D)/cone.tcl --report $(@D)/reports/eco_cone.rpt
+	ECO_REVISION=$* $(PNR) flow/eco.tcl > $(@D)/6_eco.log 2>&1 \
+	  || { tail -30 $(@D)/6_eco.log; echo "ECO stage failed, see $(@D)/6_eco.log"; exit 1; }
+
+build/%/flow/6_final.gds: build/%/flow/6_final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd def_file=$< -rd top=eru \
+	  -rd empty="fakeram.*" -rd out=$@ > $(@D)/6_final_gds.log 2>&1 \
+	  || { tail -30 $(@D)/6_final_gds.log; exit 1; }
+
+build/%/flow/6_final.png: build/%/flow/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen ERU_DEF=$< ERU_IMAGE=$@ $(OPENROAD) -exit -no_init flow/image.tcl \
+	  > $(@D)/6_final_image.log 2>&1
+
+$(ECO_REVISIONS): %: build/%/flow/6_final.gds build/%/flow/6_final.png
+
+# OWN CHECKS ON A REVISION
+# Instances added and moved against the budget, scan shift through every chain,
+# the four-state reset check on the patched RTL and the floorplan check.
+build/%/flow/reports/eco_count.rpt: build/%/flow/6_final.def scripts/eco_count.py
+	$(PYTHON) scripts/eco_count.py $(FLOW_DIR)/6_final.def $< --budget $(ECO_BUDGET) > $@.tmp \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(addprefix check-,$(ECO_REVISIONS)): check-%: build/%/flow/reports/eco_count.rpt
+	@failed=""; \
+	sed -n '1,/^$$/p' $<; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/$*/flow/6_final.v SIM_DIR=build/$*/tb \
+	  SCAN_TB=build/$*/src/tb || failed="$$failed check-scan"; \
+	$(MAKE) --no-print-directory check-xprop SIM_DIR=build/$*/tb XCHECK_RTL=build/$*/src/rtl \
+	  XCHECK_TB=build/$*/src/tb || failed="$$failed check-xprop"; \
+	$(PYTHON) scripts/check_floorplan.py build/$*/flow/6_final.def || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "$*: failed:$$failed"; exit 1; fi; echo "$*: own checks PASS"
+
+# The count must pass the start case against itself and reject the case that
+# adds and moves one instance more than the budget.
+eco-count-test:
+	@mkdir -p build
+	$(PYTHON) scripts/eco_count.py tests/cases/eco_count_start.def tests/cases/eco_count_start.def \
+	  --budget $(ECO_BUDGET)
+	@expect=$$(sed -n 's/^# expect: //p' tests/cases/eco_count_over.def); \
+	if $(PYTHON) scripts/eco_count.py tests/cases/eco_count_start.def tests/cases/eco_count_over.def \
+	    --budget $(ECO_BUDGET) > build/eco_count_case.log 2>&1; then \
+	  cat build/eco_count_case.log; echo "eco-count-test: the case over the budget was accepted"; exit 1; \
+	fi; \
+	grep -qF "$$expect" build/eco_count_case.log \
+	  || { cat build/eco_count_case.log; echo "eco-count-test: failed without '$$expect'"; exit 1; }; \
+	echo "tests/cases/eco_count_over.def: rejected ($$expect)"

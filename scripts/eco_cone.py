@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+CELL_NAME = re.compile(r"^(.*?)x(?:p?\d+)f?_ASAP7_75t_(?:R|L|SL)$")
+LEF_NAMES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_2048x39.lef"]
+
+
+class ConeError(Exception):
+    pass
+
+
+# CELL PINS
+
+def read_pin_directions():
+    kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "lef"
+    directions = {}
+    for name in LEF_NAMES:
+        path = kit / name
+        if not path.exists():
+            raise ConeError(f"LEF {path} is missing")
+        master = pin = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+                directions[master] = {}
+            elif len(words) >= 2 and words[0] == "PIN" and master:
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and master and pin:
+                directions[master][pin] = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return directions
+
+
+# NETLIST
+
+class Netlist:
+    def __init__(self, path, directions):
+        text = Path(path).read_text()
+        header = re.search(r"\bmodule\s+(\w+)\s*\(", text)
+        if not header:
+            raise ConeError(f"{path}: no module")
+        self.path = path
+        self.inputs = set()
+        self.outputs = set()
+        for kind, high, low, name in PORT.findall(text):
+            bits = [name] if high == "" else [f"{name}[{bit}]" for bit in
+                                              range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
+            (self.inputs if kind == "input" else self.outputs).update(bits)
+        self.cells = {}
+        self.driver = {}
+        body = text[text.index(");", header.end()) + 2:]
+        for master, name, pins in INSTANCE.findall(body):
+            if master in ("input", "output", "inout", "wire", "assign", "module"):
+                continue
+            if master not in directions:
+                raise ConeError(f"{path}: cell {master} of {name} has no LEF")
+            name = name.lstrip("\\").strip()
+            connections = {}
+            for pin, net in PIN.findall(pins):
+                connections.update(split_bus(pin, net))
+            for pin in connections:
+                if pin not in directions[master]:
+                    raise ConeError(f"{path}: {name} ({master}) has no pin {pin}")
+            self.cells[name] = (master, connections)
+            for pin, net in connections.items():
+                if directions[master][pin] == "OUTPUT" and net:
+                    if net in self.driver:
+                        raise ConeError(f"{path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+        self.directions = directions
+
+    def is_boundary(self, name):
+        master = self.cells[name][0]
+        return bool(REGISTER.match(master)) or master.startswith("fakeram")
+
+    def inputs_of(self, name):
+        master, connections = self.cells[name]
+        return sorted((pin, net) for pin, net in connections.items()
+                      if self.directions[master][pin] == "INPUT")
+
+    # Endpoints whose cones are compared: register data, clock gate enables,
+    # macro inputs and output ports.
+    def endpoints(self):
+        found = {}
+        for name, (master, connections) in self.cells.items():
+            if REGISTER.match(master):
+                pins = ["ENA"] if master.startswith("ICG") else ["D"]
+            elif master.startswith("fakeram"):
+                pins = [pin for pin, _ in self.inputs_of(name) if pin != "clk"]
+            else:
+                continue
+            for pin in pins:
+                if pin in connections:
+                    found[("cell", register_name(name), pin)] = connections[pin]
+        for port in self.outputs:
+            found[("port", port, "")] = port
+        return found
+
+
+# A macro's bus pin takes a concatenation, most significant bit first.
+def split_bus(pin, net):
+    if not net.startswith("{"):
+        return {pin: net}
+    bits = [bit.strip() for bit in net.strip("{}").split(",")]
+    return {f"{pin}[{len(bits) - 1 - index}]": bit for index, bit in enumerate(bits)}
+
+
+def register_name(name):
+    return re.sub(r"\$.*$", "", name)
+
+
+# ENDPOINTS
+# The changed points come from the equivalence run of the base's synthesis
+# against the revision's, one 'INSTANCE PIN' or 'port NAME' a line.
+
+def read_points(path, netlist):
+    ends = netlist.endpoints()
+    points = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2:
+            raise ConeError(f"{path}:{number}: expected 'INSTANCE PIN' or 'port NAME'")
+        key = ("port", words[1], "") if words[0] == "port" else ("cell", register_name(words[0]), words[1])
+        if key not in ends:
+            raise ConeError(f"{path}:{number}: {' '.join(words)} is no endpoint of {netlist.path}")
+        points.append(key)
+    return points
+
+
+def register_set(netlist):
+    return {register_name(name) for name, (master, _) in netlist.cells.items()
+            if REGISTER.match(master) or master.startswith("fakeram")}
+
+
+# CONE COPY
+
+def tcl_word(text):
+    return "{" + text + "}" if re.search(r"[\s\[\]$;\"\\{}]", text) or not text else text
+
+
+def cone_of(netlist, endpoints, prefix):
+    cells = {}
+    leaves = {}
+    nets = {}
+    order = []
+
+    def net_name(net):
+        if net not in nets:
+            nets[net] = f"{prefix}_net_{len(nets)}"
+        return nets[net]
+
+    todo = [net for _, _, _, net in endpoints]
+    seen = set()
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.inputs:
+            leaves[net_name(net)] = ("port", net, "")
+            continue
+        if net not in netlist.driver:
+            raise ConeError(f"net {net} in the cone has no driver")
+        name, pin = netlist.driver[net]
+        if netlist.is_boundary(name):
+            leaves[net_name(net)] = ("cell", register_name(name), pin)
+            continue
+        if name not in cells:
+            cells[name] = f"{prefix}_gate_{len(cells)}"
+            order.append(name)
+            for _, net_in in netlist.inputs_of(name):
+                todo.append(net_in)
+    lines = []
+    for name in order:
+        master, connections = netlist.cells[name]
+        pins = []
+        for pin, net in sorted(connections.items()):
+            if net:
+                pins += [pin, net_name(net)]
+        lines.append(f"  {{{cells[name]} {master} {{{' '.join(tcl_word(word) for word in pins)}}}}}")
+    leaf_lines = [f"  {{{net} {kind} {tcl_word(name)} {tcl_word(pin)}}}"
+                  for net, (kind, name, pin) in sorted(leaves.items())]
+    end_lines = [f"  {{{kind} {tcl_word(name)} {tcl_word(pin)} {net_name(net)}}}"
+                 for kind, name, pin, net in endpoints]
+    text = ("set eco_cells {\n" + "\n".join(lines) + "\n}\n"
+            "set eco_leaves {\n" + "\n".join(leaf_lines) + "\n}\n"
+            "set eco_endpoints {\n" + "\n".join(end_lines) + "\n}\n")
+    return text, len(order), len(leaves)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base", help="synthesized netlist of the base")
+    parser.add_argument("new", help="synthesized netlist of the revision")
+    parser.add_argument("--points", required=True, help="endpoints whose logic changed")
+    parser.add_argument("--prefix", required=True, help="name prefix of the copied gates and nets")
+    parser.add_argument("--out", required=True, help="Tcl file with the cells, leaves and endpoints")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--max-cells", type=int, default=500)
+    args = parser.parse_args()
+
+    try:
+        directions = read_pin_directions()
+        base = Netlist(args.base, directions)
+        new = Netlist(args.new, directions)
+        report = [f"base {args.base}: {len(base.cells)} cells",
+                  f"revision {args.new}: {len(new.cells)} cells"]
+        base_registers = register_set(base)
+        new_registers = register_set(new)
+        report += [f"added register {name}" for name in sorted(new_registers - base_registers)]
+        report += [f"removed register {name}" for name in sorted(base_registers - new_registers)]
+        if base_registers != new_registers:
+            raise ConeError("registers, clock gates or macros were added or removed, "
+                            "which a cone copy cannot do:\n" + "\n".join(report))
+        changed = read_points(args.points, new)
+        if not changed:
+            raise ConeError(f"{args.points} names no changed endpoint")
+        report += [f"changed endpoint {name} {pin}".rstrip() for _, name, pin in changed]
+        new_ends = new.endpoints()
+        endpoints = [(kind, name, pin, new_ends[(kind, name, pin)]) for kind, name, pin in changed]
+        text, cell_count, leaf_count = cone_of(new, endpoints, args.prefix)
+        report.append(f"copied {cell_count} gates between {leaf_count} leaves and {len(endpoints)} endpoints")
+        if cell_count > args.max_cells:
+            raise ConeError(f"{cell_count} gates to copy, over the budget of {args.max_cells}")
+    except ConeError as error:
+        sys.exit(f"eco_cone: {error}")
+    Path(args.out).write_text(f"# Cone copy from {args.new}, written by scripts/eco_cone.py\n" + text)
+    Path(args.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report[2:]))
+
+
+if __name__ == "__main__":
+    main()
