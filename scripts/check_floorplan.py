@@ -206,7 +206,10 @@ def check_utilization(design, settings, masters, keepout, failures):
     if shared[0] < shared[2] and shared[1] < shared[3]:
         free -= (shared[2] - shared[0]) * (shared[3] - shared[1])
     used = 0.0
+    # Fill cells of a final layout take up the free sites and count as free.
     for name, component in design["components"].items():
+        if component["master"].startswith("FILLER"):
+            continue
         if component["master"] not in masters:
             raise CheckError(f"no LEF size for {component['master']} ({name})")
         width, height = masters[component["master"]]
