@@ -87,6 +87,23 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# NEW FLOPS
+# Flops that only the revision has are built as scan flops under the revision's
+# register names. Their clock and scan pins are joined once they are placed.
+set new_cells {}
+set new_flops {}
+foreach flop $eco_flops {
+  lassign $flop name master_name clock_kind clock_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_fail "no cell $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+  dict set registers [regsub {\$.*$} $name {}] $inst
+  lappend new_flops [list $inst $clock_kind $clock_name]
+  lappend new_cells $inst
+}
+
 # CONE COPY
 # Internal nets are made new. A leaf is the output of an existing register or
 # macro, or a port after its port buffer, so the port keeps a single load.
@@ -133,7 +150,6 @@ proc cone_net {placeholder} {
   dict get $::nets $placeholder
 }
 
-set new_cells {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
   set master [$db findMaster $master_name]
@@ -298,6 +314,180 @@ proc legalize_new {} {
 }
 
 place_near $new_cells
+
+# CLOCK LEAVES
+# A new flop hangs on the nearest leaf net of its clock gate's tree (or of the
+# clock port's, for flops without a gate) that stays within the largest load
+# of a leaf of that tree.
+proc clock_leaves {root} {
+  set leaves {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[regexp {^(BUF|CKBUF)} $master] && $pin eq "A"} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+set hung {}
+foreach flop $new_flops {
+  lassign $flop inst clock_kind clock_name
+  if {$clock_kind eq "port"} {
+    set root [[$block findBTerm $clock_name] getNet]
+  } else {
+    set root [[[dict get $registers $clock_name] findITerm GCLK] getNet]
+  }
+  set leaves [clock_leaves $root]
+  if {![llength $leaves]} {
+    flow_fail "clock $clock_name has no leaf net for [$inst getName]"
+  }
+  set limit [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  lassign [centre $inst] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    if {$sinks + 1 > $limit} continue
+    lassign [centre [net_driver $net]] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "every leaf of $clock_name is at its largest load"
+  }
+  [$inst findITerm CLK] connect [lindex $best 0]
+  lappend hung [$inst getName]
+  puts "ECO: [$inst getName] on clock leaf [[lindex $best 0] getName]"
+}
+
+# SCAN CHAINS
+# A new flop goes into the chain of its domain just ahead of the nearest scan
+# flop there, and a new synchronizer stage comes with the stage that it feeds.
+# The flop that it goes ahead of is never a later synchronizer stage, so the
+# stages of a synchronizer stay next to each other.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKBUF)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set later_stages [lmap {first second} $sync_stage_pairs { set second }]
+set first_stages [lmap {first second} $sync_stage_pairs { set first }]
+proc stage_of {inst stages} {
+  set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
+  foreach stage $stages {
+    if {[regexp [format {^(.*)\.%s(\[\d+\])?$} $stage] $name -> prefix bit]} {
+      return [list $prefix $bit $stage]
+    }
+  }
+  return {}
+}
+
+set units {}
+set taken [dict create]
+foreach flop $new_flops {
+  set inst [lindex $flop 0]
+  if {[dict exists $taken $inst]} continue
+  set unit [list $inst]
+  set first [stage_of $inst $first_stages]
+  if {[llength $first]} {
+    lassign $first prefix bit stage
+    set follower [lindex $sync_stage_pairs [expr {[lsearch -exact $sync_stage_pairs $stage] + 1}]]
+    foreach other $new_flops {
+      set candidate [lindex $other 0]
+      if {[regsub {\$.*$} [string map {\\ {}} [$candidate getName]] {}] eq "$prefix.$follower$bit"} {
+        lappend unit $candidate
+        dict set taken $candidate 1
+      }
+    }
+  }
+  lappend units $unit
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_insts [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
+      && ![llength [stage_of $inst $later_stages]]} {
+    lappend scan_flops $inst
+  }
+}
+foreach unit $units {
+  set head [lindex $unit 0]
+  set domain [clock_domain $head]
+  lassign [centre $head] x y
+  set best {}
+  foreach inst $scan_flops {
+    lassign [centre $inst] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 1]} continue
+    if {[clock_domain $inst] ne $domain} continue
+    set best [list $inst $distance]
+  }
+  if {$best eq ""} {
+    flow_fail "no scan flop in the domain $domain of [$head getName]"
+  }
+  set next [lindex $best 0]
+  set shift_in [[$next findITerm SI] getNet]
+  set enable [[$next findITerm SE] getNet]
+  lappend touched_nets $shift_in
+  foreach inst $unit {
+    [$inst findITerm SE] connect $enable
+    [$inst findITerm SI] connect $shift_in
+    set shift_in [[$inst findITerm QN] getNet]
+    if {$shift_in eq "NULL"} {
+      set shift_in [odb::dbNet_create $block "[string map {\\ {}} [$inst getName]]_scan"]
+      [$inst findITerm QN] connect $shift_in
+    }
+  }
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $shift_in
+  puts "ECO: [join [lmap inst $unit { $inst getName }] {, }] ahead of [$next getName] in the $domain chain"
+}
+
 legalize_new
 global_connect
 
@@ -341,6 +531,15 @@ estimate_parasitics -placement
 hold_unchanged 1
 repair_design
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
+
+# New scan paths are repaired for hold in shift mode too, as the clock tree
+# stage does for the base.
+if {[llength $new_flops]} {
+  read_sdc_strict $shift_sdc
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc_strict $func_sdc
+}
 hold_unchanged 0
 set repaired [new_insts]
 set unplaced [lmap inst $repaired { expr {[$inst getPlacementStatus] eq "NONE" ? $inst : [continue]} }]
@@ -399,6 +598,14 @@ foreach line $removed {
   puts $channel "removed $line"
 }
 puts $channel "rerouted nets: [llength $touched_nets]"
+close $channel
+
+# Sign-off's frozen check takes the swept gates and the flops on clock leaves
+# as changes that the ECO makes.
+set channel [open $eco_dir/frozen_except.toml w]
+puts $channel "\[frozen\]"
+set changes [concat [lmap line $removed { lindex $line 0 }] $hung]
+puts $channel "except = \[[join [lmap name $changes { format {"%s"} [string map {\\ {}} $name] }] {, }]\]"
 close $channel
 
 write_db $eco_dir/6_final.odb

@@ -141,8 +141,30 @@ def read_points(path, netlist):
 
 
 def register_set(netlist):
-    return {register_name(name) for name, (master, _) in netlist.cells.items()
+    return {register_name(name): name for name, (master, _) in netlist.cells.items()
             if REGISTER.match(master) or master.startswith("fakeram")}
+
+
+# NEW FLOPS
+# A flop that only the revision has is built as its scan twin and hangs on a
+# leaf of its clock gate's tree, or of the clock port's where it has none.
+
+def new_flops(netlist, names):
+    flops = []
+    for name in names:
+        master, connections = netlist.cells[name]
+        twin = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", master)
+        if twin == master:
+            raise ConeError(f"added register {name} ({master}) is no flop with a scan twin")
+        clock = connections.get("CLK", "")
+        if clock in netlist.inputs:
+            source = ("port", clock)
+        elif clock in netlist.driver and netlist.cells[netlist.driver[clock][0]][0].startswith("ICG"):
+            source = ("gate", register_name(netlist.driver[clock][0]))
+        else:
+            raise ConeError(f"added flop {name} is clocked neither by a port nor by a clock gate")
+        flops.append((name, twin) + source)
+    return flops
 
 
 # CONE COPY
@@ -151,7 +173,7 @@ def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\[\]$;\"\\{}]", text) or not text else text
 
 
-def cone_of(netlist, endpoints, prefix):
+def cone_of(netlist, endpoints, flops, prefix):
     cells = {}
     leaves = {}
     nets = {}
@@ -195,7 +217,9 @@ def cone_of(netlist, endpoints, prefix):
                   for net, (kind, name, pin) in sorted(leaves.items())]
     end_lines = [f"  {{{kind} {tcl_word(name)} {tcl_word(pin)} {net_name(net)}}}"
                  for kind, name, pin, net in endpoints]
-    text = ("set eco_cells {\n" + "\n".join(lines) + "\n}\n"
+    flop_lines = [f"  {{{tcl_word(name)} {twin} {kind} {tcl_word(source)}}}" for name, twin, kind, source in flops]
+    text = ("set eco_flops {\n" + "\n".join(flop_lines) + "\n}\n"
+            "set eco_cells {\n" + "\n".join(lines) + "\n}\n"
             "set eco_leaves {\n" + "\n".join(leaf_lines) + "\n}\n"
             "set eco_endpoints {\n" + "\n".join(end_lines) + "\n}\n")
     return text, len(order), len(leaves)
@@ -220,19 +244,24 @@ def main():
                   f"revision {args.new}: {len(new.cells)} cells"]
         base_registers = register_set(base)
         new_registers = register_set(new)
-        report += [f"added register {name}" for name in sorted(new_registers - base_registers)]
-        report += [f"removed register {name}" for name in sorted(base_registers - new_registers)]
-        if base_registers != new_registers:
-            raise ConeError("registers, clock gates or macros were added or removed, "
-                            "which a cone copy cannot do:\n" + "\n".join(report))
+        added = sorted(set(new_registers) - set(base_registers))
+        removed = sorted(set(base_registers) - set(new_registers))
+        report += [f"added register {name}" for name in added]
+        report += [f"removed register {name}" for name in removed]
+        if removed:
+            raise ConeError("registers, clock gates or macros were removed, which a cone copy "
+                            "does not do:\n" + "\n".join(report))
+        flops = new_flops(new, [new_registers[name] for name in added])
         changed = read_points(args.points, new)
+        changed += [("cell", name, "D") for name in added if ("cell", name, "D") not in changed]
         if not changed:
             raise ConeError(f"{args.points} names no changed endpoint")
         report += [f"changed endpoint {name} {pin}".rstrip() for _, name, pin in changed]
         new_ends = new.endpoints()
         endpoints = [(kind, name, pin, new_ends[(kind, name, pin)]) for kind, name, pin in changed]
-        text, cell_count, leaf_count = cone_of(new, endpoints, args.prefix)
-        report.append(f"copied {cell_count} gates between {leaf_count} leaves and {len(endpoints)} endpoints")
+        text, cell_count, leaf_count = cone_of(new, endpoints, flops, args.prefix)
+        report.append(f"copied {cell_count} gates between {leaf_count} leaves and {len(endpoints)} endpoints, "
+                      f"with {len(flops)} new flops")
         if cell_count > args.max_cells:
             raise ConeError(f"{cell_count} gates to copy, over the budget of {args.max_cells}")
     except ConeError as error:
