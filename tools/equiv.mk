@@ -108,15 +108,17 @@ equivalence-test: equivalence-synth $(EQUIV_DIR)/fault/refuted
 # REVISIONS
 # The base's synthesized netlist against a revision's, with registers paired by
 # name, gives the points whose logic the revision changed. The run must find a
-# difference and list all of them.
+# difference and list all of them. Flops that only the revision has are cut out
+# first, their outputs made ports of both copies, so that every point that
+# reads one differs.
 EQUIV_DIFFERENCES := 500
 equiv_revision_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tools/equiv.mk tools/equiv_points.py
 	rm -rf build/$*/equiv/diff
 	mkdir -p build/$*/equiv/diff/in
-	cp $(EQUIV_SYNTH_NETLIST) build/$*/equiv/diff/in/base.v
-	cp $< build/$*/equiv/diff/in/revision.v
+	$(PYTHON) tools/equiv_netlist.py cut $< build/$*/equiv/diff/in/revision.v --top $(EQUIV_TOP) \
+	  --base $(EQUIV_SYNTH_NETLIST) --base-out build/$*/equiv/diff/in/base.v
 	{ echo "input_paths: [in/base.v, in/revision.v]"; \
 	  echo "verilog_design1_top: $(EQUIV_TOP)"; \
 	  echo "verilog_design2_top: $(EQUIV_TOP)"; \

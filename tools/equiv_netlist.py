@@ -100,9 +100,63 @@ def invert(text, top, prefix, inverter):
     raise NetlistError(f"no flop under {prefix} is driven by a gate with an output Y")
 
 
+# NEW REGISTERS CUT OUT
+# Flops that only the revision has are taken out of its copy, and each output
+# net becomes an input port of both copies, so that the rest pairs one to one
+# and every point that reads a new flop differs from the base.
+
+def flop_names(text, top):
+    header, end = top_module(text, top)
+    return {re.sub(r"\$.*$", "", match.group(2).strip().lstrip("\\")): match
+            for match in instances(text, header.end(), end) if re.match(r"S?DFF", match.group(1))}
+
+
+def add_inputs(text, top, ports):
+    header, end = top_module(text, top)
+    names = [name.strip() for name in header.group(1).split(",")] + ports
+    port_list = ",\n    ".join(names)
+    declarations = "".join(f"  input {port};\n" for port in ports)
+    return text[:header.start()] + f"module {top} ({port_list});\n" + declarations + text[header.end():]
+
+
+def cut(text, base_text, top):
+    base = flop_names(base_text, top)
+    revision = flop_names(text, top)
+    added = sorted(set(revision) - set(base))
+    if not added:
+        return text, base_text, "no flop to cut"
+    ports = []
+    removals = []
+    renames = {}
+    for name in added:
+        match = revision[name]
+        for pin, net in PIN.findall(match.group(3)):
+            if pin in ("Q", "QN") and net:
+                port = f"cut_{len(ports)}"
+                ports.append(port)
+                renames[net] = port
+        removals.append((match.start(), match.end()))
+    header, end = top_module(text, top)
+    body = text[header.end():end]
+    offset = header.end()
+    kept = []
+    position = 0
+    for start, stop in sorted(removals):
+        kept.append(body[position:start - offset])
+        position = stop - offset
+    kept.append(body[position:])
+    body = "".join(kept)
+    for net, port in renames.items():
+        body = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(net), port, body)
+        body = re.sub(r"^\s*wire\s+%s\s*;\n" % re.escape(port), "", body, flags=re.M)
+    text = text[:header.end()] + body + text[end:]
+    summary = f"cut {len(added)} flops, {len(ports)} outputs now ports cut_0 to cut_{len(ports) - 1}"
+    return add_inputs(text, top, ports), add_inputs(base_text, top, ports), summary
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["strip", "invert"])
+    parser.add_argument("action", choices=["strip", "invert", "cut"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
@@ -110,12 +164,20 @@ def main():
     parser.add_argument("--cell", action="append", default=[])
     parser.add_argument("--prefix", default="")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--base", help="for cut: the base netlist")
+    parser.add_argument("--base-out", help="for cut: the base's copy with the same ports")
     args = parser.parse_args()
 
     text = open(args.source).read()
     try:
         if args.action == "strip":
             result, summary = strip(text, args.top, args.port, args.cell)
+        elif args.action == "cut":
+            if not args.base or not args.base_out:
+                parser.error("cut needs --base and --base-out")
+            result, base_result, summary = cut(text, open(args.base).read(), args.top)
+            with open(args.base_out, "w") as target:
+                target.write(base_result)
         else:
             if not args.prefix:
                 parser.error("invert needs --prefix")
