@@ -76,6 +76,13 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   (`make handoff-eru` for the base alone), and `make views-eru` copies the
   abstract and pin order into `views/eru/`. `make check-abstract-test` shows
   the abstract's check rejecting damaged copies.
+- `make eco_a` builds ECO revision a from the routed base: the patched sources
+  in `build/eco_a/src`, their synthesis, and the changed layout with its GDS
+  and picture in `build/eco_a/flow`. `make equivalence-eco_a` proves its final
+  netlist equal to the patched RTL, and `make check-eco_a` runs the instance
+  count, the scan shift simulation, the four-state reset check and the
+  floorplan check on it. `make eco-count-test` shows the count rejecting a
+  change over its budget.
 
 Build results go to `build/`, which may be a link to a cache folder.
 `make picture` makes `runs/layout.png` from the final layout (ImageMagick).
@@ -88,6 +95,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `tb/`, `model/` | testbench, SRAM simulation models and reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages and settings |
+| `eco/` | ECO revisions as patches to the frozen sources, and their make include |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/`, `tests/` | own checks and their test cases |
