@@ -5,9 +5,9 @@
 .SECONDEXPANSION:
 
 ECO_REVISIONS := $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
-ECO_COPIED := $(shell find rtl tb model -type f) doc/interface.rst design.json
+ECO_COPIED := $(shell find rtl tb model constraints -type f) doc/interface.rst design.json
 ECO_BUDGET := 500
-ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl scripts/eco_cone.py
+ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/eco_timing.tcl scripts/eco_cone.py
 eco_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Every step of a revision is kept, though make reaches it by a chain of patterns.
@@ -19,12 +19,12 @@ eco_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 
 # PATCHED SOURCES
 # The patches of a revision apply in name order to a copy of rtl/, tb/,
-# model/, the specification and design.json, whose paths then point into
-# the copy.
+# model/, constraints/, the specification and design.json, whose paths then
+# point into the copy.
 build/%/src/design.json: $$(sort $$(wildcard eco/$$*/*.patch)) $(ECO_COPIED) scripts/eco_design.py
 	rm -rf build/$*/src
 	mkdir -p build/$*/src/doc
-	cp -r rtl tb model design.json build/$*/src/
+	cp -r rtl tb model constraints design.json build/$*/src/
 	cp doc/interface.rst build/$*/src/doc/
 	@for patch in $(sort $(wildcard eco/$*/*.patch)); do \
 	  echo "patch $$patch"; \
@@ -34,10 +34,10 @@ build/%/src/design.json: $$(sort $$(wildcard eco/$$*/*.patch)) $(ECO_COPIED) scr
 	$(PYTHON) scripts/eco_design.py $@ build/$*/src
 
 # SYNTHESIS OF THE PATCHED RTL
-build/%/synth/eru.synth.v: build/%/src/design.json $(SDC_FILES) tools/synth.tcl
+build/%/synth/eru.synth.v: build/%/src/design.json tools/synth.tcl
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	$(SYNTH) $@ $(@D)/stages $(@D)/reports constraints/eru_func.sdc $(call eco_files,$<) \
+	$(SYNTH) $@ $(@D)/stages $(@D)/reports build/$*/src/constraints/eru_func.sdc $(call eco_files,$<) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
 # ECO STAGE
@@ -51,6 +51,11 @@ build/%/flow/6_final.def: build/%/synth/eru.synth.v build/%/synth/changed.txt $(
 	  --prefix $* --max-cells $(ECO_BUDGET) --out $(@D)/cone.tcl --report $(@D)/reports/eco_cone.rpt
 	ECO_REVISION=$* $(PNR) flow/eco.tcl > $(@D)/6_eco.log 2>&1 \
 	  || { tail -30 $(@D)/6_eco.log; echo "ECO stage failed, see $(@D)/6_eco.log"; exit 1; }
+	@for layout in base final; do \
+	  ECO_REVISION=$* ECO_LAYOUT=$$layout $(PNR) flow/eco_timing.tcl > $(@D)/6_eco_timing_$$layout.log 2>&1 \
+	    || { tail -30 $(@D)/6_eco_timing_$$layout.log; exit 1; }; \
+	done
+	@grep -h -E 'slack \(|^worst' $(@D)/reports/eco_paths_base.rpt $(@D)/reports/eco_paths_final.rpt
 
 build/%/flow/6_final.gds: build/%/flow/6_final.def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt \

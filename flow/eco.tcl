@@ -7,6 +7,8 @@ set revision $::env(ECO_REVISION)
 set eco_dir build/$revision/flow
 set report_dir $eco_dir/reports
 file mkdir $report_dir
+set func_sdc build/$revision/src/constraints/eru_func.sdc
+set shift_sdc build/$revision/src/constraints/eru_shift.sdc
 source $eco_dir/cone.tcl
 
 # DESIGN
@@ -32,48 +34,6 @@ foreach inst [$block getInsts] {
     dict set registers [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
   }
 }
-
-proc endpoint_pin {kind name pin} {
-  if {$kind eq "port"} {
-    return [get_ports $name]
-  }
-  if {![dict exists $::registers $name]} {
-    flow_fail "endpoint $name is not in the database"
-  }
-  get_pins [[dict get $::registers $name] getName]/$pin
-}
-
-# Paths into each changed endpoint and on from its register, at the slow corner.
-proc report_endpoint_paths {file} {
-  set channel [open $file w]
-  close $channel
-  foreach endpoint $::eco_endpoints {
-    lassign $endpoint kind name pin
-    set to [endpoint_pin $kind $name $pin]
-    report_checks -path_delay max -corner slow -to $to -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 1 >> $file
-    report_checks -path_delay min -corner fast -to $to -digits 1 >> $file
-    if {$kind eq "cell"} {
-      set from [get_pins -of_objects [get_cells [[dict get $::registers $name] getName]] \
-        -filter "direction == output"]
-      report_checks -path_delay max -corner slow -through $from -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 >> $file
-    }
-  }
-  report_worst_slack -max -digits 1 >> $file
-  report_worst_slack -min -digits 1 >> $file
-}
-
-# Timing reads the extracted wires back from SPEF.
-proc extract {name} {
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-  write_spef $::eco_dir/$name.spef
-  read_spef $::eco_dir/$name.spef
-}
-
-# BASE TIMING
-extract base
-report_endpoint_paths $report_dir/eco_paths_base.rpt
 
 # INCREMENTAL ROUTING
 remove_fillers
@@ -113,7 +73,7 @@ set touched_nets {}
 proc port_net {name} {
   set net [[$::block findBTerm $name] getNet]
   set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [lmap term [[[lindex $loads 0] getInst] getITerms] \
       { expr {[$term isOutputSignal] ? $term : [continue]} }]
     return [[lindex $output 0] getNet]
@@ -315,11 +275,34 @@ proc legalize_new {} {
 
 place_near $new_cells
 
+# Clock port behind a register, through clock gates and buffers.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKBUF)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # CLOCK LEAVES
 # A new flop hangs on the nearest leaf net of its clock gate's tree (or of the
 # clock port's, for flops without a gate) that stays within the largest load
-# of a leaf of that tree.
-proc clock_leaves {root} {
+# that the tree builder gave a leaf of that clock.
+proc clock_leaves {root {through_gates 0}} {
   set leaves {}
   set todo [list $root]
   while {[llength $todo]} {
@@ -330,7 +313,8 @@ proc clock_leaves {root} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {[regexp {^(BUF|CKBUF)} $master] && $pin eq "A"} {
+      if {([regexp {^(BUF|CKBUF)} $master] && $pin eq "A")
+          || ($through_gates && [string match ICG* $master] && $pin eq "CLK")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend todo [$out getNet]
@@ -357,6 +341,7 @@ proc net_driver {net} {
 }
 
 set hung {}
+set limits [dict create]
 foreach flop $new_flops {
   lassign $flop inst clock_kind clock_name
   if {$clock_kind eq "port"} {
@@ -368,7 +353,13 @@ foreach flop $new_flops {
   if {![llength $leaves]} {
     flow_fail "clock $clock_name has no leaf net for [$inst getName]"
   }
-  set limit [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  set domain [clock_domain [lindex [lmap term [[lindex $leaves 0 0] getITerms] \
+    { expr {[[$term getMTerm] getName] eq "CLK" && [$term isInputSignal] ? [$term getInst] : [continue]} }] 0]]
+  if {![dict exists $limits $domain]} {
+    set all [clock_leaves [[$block findBTerm $domain] getNet] 1]
+    dict set limits $domain [tcl::mathfunc::max {*}[lmap leaf $all { lindex $leaf 1 }]]
+  }
+  set limit [dict get $limits $domain]
   lassign [centre $inst] x y
   set best {}
   foreach leaf $leaves {
@@ -393,28 +384,6 @@ foreach flop $new_flops {
 # flop there, and a new synchronizer stage comes with the stage that it feeds.
 # The flop that it goes ahead of is never a later synchronizer stage, so the
 # stages of a synchronizer stay next to each other.
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CKBUF)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 set later_stages [lmap {first second} $sync_stage_pairs { set second }]
 set first_stages [lmap {first second} $sync_stage_pairs { set first }]
 proc stage_of {inst stages} {
@@ -527,6 +496,8 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 # that made them met the clock with a far shorter wire estimate.
 set eco_setup_margin 100
 
+# The constraints are read again, since they may name the new registers.
+read_sdc_strict $func_sdc
 estimate_parasitics -placement
 hold_unchanged 1
 repair_design
@@ -611,11 +582,3 @@ close $channel
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
-
-# TIMING ON EXTRACTED WIRES
-extract 6_final
-report_endpoint_paths $report_dir/eco_paths_final.rpt
-report_worst_slack -max -digits 1 > $report_dir/6_final_slack.rpt
-report_tns -max -digits 1 >> $report_dir/6_final_slack.rpt
-report_worst_slack -min -digits 1 >> $report_dir/6_final_slack.rpt
-report_tns -min -digits 1 >> $report_dir/6_final_slack.rpt

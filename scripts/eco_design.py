@@ -4,9 +4,9 @@ import json
 import sys
 from pathlib import Path
 
-# Keys of design.json that name source files. The flow's settings and
-# constraints are not patched and stay where they are.
-FILE_LISTS = [("files",), ("inc",), ("bench", "files"), ("bench", "inc"), ("bench", "data")]
+# Keys of design.json that name copied files. The flow's settings are not
+# copied and stay where they are.
+FILE_LISTS = [("files",), ("inc",), ("bench", "files"), ("bench", "inc"), ("bench", "data"), ("flow", "sdc")]
 FILES = [("spec",), ("model",)]
 
 

@@ -11,11 +11,11 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/eru_func.sdc"]
+sdc = ["build/eco_a/src/constraints/eru_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/eru_shift.sdc"]
+sdc = ["build/eco_a/src/constraints/eru_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
