@@ -396,23 +396,30 @@ proc stage_of {inst stages} {
   return {}
 }
 
-set units {}
-set taken [dict create]
+# Followers of new first stages are found first, so that each joins its first
+# stage's unit and no other.
+set followers [dict create]
 foreach flop $new_flops {
   set inst [lindex $flop 0]
-  if {[dict exists $taken $inst]} continue
-  set unit [list $inst]
   set first [stage_of $inst $first_stages]
-  if {[llength $first]} {
-    lassign $first prefix bit stage
-    set follower [lindex $sync_stage_pairs [expr {[lsearch -exact $sync_stage_pairs $stage] + 1}]]
-    foreach other $new_flops {
-      set candidate [lindex $other 0]
-      if {[regsub {\$.*$} [string map {\\ {}} [$candidate getName]] {}] eq "$prefix.$follower$bit"} {
-        lappend unit $candidate
-        dict set taken $candidate 1
-      }
+  if {![llength $first]} continue
+  lassign $first prefix bit stage
+  set follower [lindex $sync_stage_pairs [expr {[lsearch -exact $sync_stage_pairs $stage] + 1}]]
+  foreach other $new_flops {
+    set candidate [lindex $other 0]
+    if {[regsub {\$.*$} [string map {\\ {}} [$candidate getName]] {}] eq "$prefix.$follower$bit"} {
+      dict set followers $inst $candidate
     }
+  }
+}
+set units {}
+set following [dict values $followers]
+foreach flop $new_flops {
+  set inst [lindex $flop 0]
+  if {$inst in $following} continue
+  set unit [list $inst]
+  if {[dict exists $followers $inst]} {
+    lappend unit [dict get $followers $inst]
   }
   lappend units $unit
 }
