@@ -72,3 +72,12 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 
      - 
+   * - r08
+     - 5cd18f3 (ECO a)
+     - ECO stage to GDS, sign-off slack, electrical, equiv, rtl, frozen
+     - +113.8
+     - 0
+     - +6.4
+     - 0 (incremental)
+     - 0 (router)
+     - 
