@@ -99,7 +99,10 @@ Sign-off's ``slack`` and ``electrical`` passed on the revision
     figures: period_ns=1 setup_slack_ns=0.11379 hold_slack_ns=0.006355
 
 The worst setup path is a table command field (``u_table.cmd_check[13]``), and
-the MTU path is not among the worst paths that sign-off prints.
+the MTU path is not among the worst paths that sign-off prints. The same check
+on the base (``signoff run signoff/eru.toml --only slack``, run folder
+``build/signoff/base_timing``) gave +113.4 ps of setup and +6.3 ps of hold
+slack, so the revision leaves the design's worst paths as they were.
 
 Equivalence and own checks
 --------------------------
