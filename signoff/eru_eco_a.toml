@@ -64,3 +64,12 @@ mode = "func"
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "only word transfers are supported, so the byte address bits are ignored, and a sequential transfer is handled as a non-sequential one"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eru_eco_a/eru_eco_a.lef"
+built = "build/handoff/eru_eco_a/eru_eco_a.lef"
+
+[[rebuilt]]
+committed = "views/eru_eco_a/eru_eco_a.pins.csv"
+built = "build/handoff/eru_eco_a/eru_eco_a.pins.csv"

@@ -1,8 +1,6 @@
-diff --git a/rtl/eru_header.sv b/rtl/eru_header.sv
-index 842b106..2a43a94 100644
 --- a/rtl/eru_header.sv
 +++ b/rtl/eru_header.sv
-@@ -126,8 +126,9 @@ module eru_header
+@@ -127,8 +127,9 @@
                          | ((in_look.dir | in_look.key_hit) & in_look.ctx_ecc_bad);
      h1_next.unknown = ~in_look.dir & ~in_look.key_hit;
      h1_next.disabled = ~context_word[10];
@@ -11,6 +9,6 @@ index 842b106..2a43a94 100644
 +    // Downstream frames grow by 4 bytes for each inserted tag, which the MTU counts.
 +    h1_next.mtu_over = in_look.dir
 +                     & ((18'(in_look.l3_length) + 18'(tx_tag_bytes)) > {4'd0, context_word[27:14]});
+     h1_next.rewrite_up = ~in_look.dir & upstream_rewrite(in_look.key_hit, in_look.key_ecc_bad,
+         in_look.too_short, in_look.fixed_bad, in_look.non_ip, in_look.ctx_ecc_bad, context_word[10]);
      if (in_look.dir) begin
-       h1_next.shift = 7'd8 + tx_tag_bytes - rx_tag_bytes;
-       h1_next.hdr_len = 5'd22 + 5'(tx_tag_bytes);
