@@ -24,7 +24,8 @@ define timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 endef
 
-.PHONY: synth floorplan place cts route gds final image early check-floorplan check-floorplan-test clean-flow
+.PHONY: synth floorplan place cts route gds final image early check-floorplan check-floorplan-test \
+  hold-report hold-report-test clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/eru.synth.v
@@ -103,6 +104,30 @@ check-floorplan-test: check-floorplan
 	  fi; \
 	  if ! grep -qF "FAIL $$expect" $(FLOW_DIR)/case.log; then \
 	    cat $(FLOW_DIR)/case.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+
+# HOLD BUFFERS
+# Counts the buffers that hold repair left in the final netlist, by the paths they pad.
+hold-report: $(FLOW_DIR)/reports/hold_buffers.rpt
+
+$(FLOW_DIR)/reports/hold_buffers.rpt: $(FLOW_DIR)/6_final.v scripts/hold_buffers.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/hold_buffers.py $< > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# The count must reject every case for the reason that its '// expect:' line gives.
+hold-report-test:
+	@mkdir -p $(FLOW_DIR)
+	@for case in tests/cases/hold_*.v; do \
+	  expect=$$(sed -n 's|^// expect: ||p' $$case); \
+	  if $(PYTHON) scripts/hold_buffers.py $$case > $(FLOW_DIR)/hold_case.log 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL .*$$expect" $(FLOW_DIR)/hold_case.log; then \
+	    cat $(FLOW_DIR)/hold_case.log; echo "$$case: failed without '$$expect'"; exit 1; \
 	  fi; \
 	  echo "$$case: rejected ($$expect)"; \
 	done
