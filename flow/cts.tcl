@@ -210,6 +210,14 @@ proc tune_sram_clocks {} {
 }
 tune_sram_clocks
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree stood, so neighbours
+# often hang on different leaves, and each such link needs hold buffers. They
+# are stitched again in the same ports, lengths and domains, so that neighbours
+# share a leaf wherever they lie close.
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the tree, so the constraints are
 # read again now that it stands.

@@ -98,6 +98,11 @@ set max_chain_length 512
 # Synchronizer stages, by register name, that follow each other on a chain:
 # first stage, then the stage it feeds.
 set sync_stage_pairs {sync_meta data_out reset_delay rst_out}
+# After the clock tree, a chain takes the nearest flop on its current leaf
+# within this reach (um) before it goes on along its path.
+set scan_leaf_reach 4.0
+# Flops this close (um) to an SRAM keep their order on the chain.
+set scan_macro_clearance 10.0
 
 # PLACEMENT
 set min_routing_layer M2
