@@ -128,9 +128,10 @@ set hold_margin 5
 
 # ROUTING
 set clock_routing_layers M4-M7
-# Over the SRAM band M6 is the only horizontal layer, and the nets between the
-# key SRAM channels cross there at mid-height with no pins to reach, so M6 keeps
-# only a tenth in reserve.
-set route_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.25 M6 0.1 M7 0.25}
+# The spot that overflows first lies along the upper key SRAMs, where M3 meets
+# their pins and the nets between the key channels cross the band on M6, the
+# only horizontal layer there, with no pins to reach. M3 and M6 keep less in
+# reserve than the other layers.
+set route_adjustments {M2 0.5 M3 0.2 M4 0.2 M5 0.25 M6 0.1 M7 0.25}
 set route_threads 8
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
