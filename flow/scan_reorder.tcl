@@ -33,21 +33,50 @@ proc scan_loads {net} {
   return $found
 }
 
-# The input on a net that leads to a port, directly or through buffers.
-proc port_feed {net port} {
-  foreach term [$net getBTerms] {
-    if {$term eq $port} {
-      return $term
+# The input nearest the flop on the path from a flop to a port that serves
+# only that port and sees the flop's output with its own polarity. Cells
+# between it and the flop that serve only the port are noted as link cells.
+# Repair may have hung the port behind an inverter that also drives logic,
+# which must stay where it is.
+proc port_feed {port} {
+  global link_buffers
+  set feed $port
+  set term $port
+  set inverted 0
+  set above {}
+  while {1} {
+    set net [$term getNet]
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$loads != 1 || $driver eq "" || ![is_buffer $driver]} break
+    set term [$driver findITerm A]
+    lappend above $driver
+    if {[string match *INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      set feed $term
+      set above {}
     }
   }
+  foreach cell $above {
+    dict set link_buffers $cell 1
+  }
+  return $feed
+}
+
+proc driver_of {net} {
   foreach term [$net getITerms] {
-    if {![$term isInputSignal] || ![is_buffer [$term getInst]]} continue
-    set output [[[$term getInst] findITerm Y] getNet]
-    if {$output ne "NULL" && [lsearch -exact -index 1 [scan_loads $output] $port] >= 0} {
-      return $term
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
     }
   }
-  flow_fail "no path from net [$net getName] to port [$port getName]"
+  return ""
 }
 
 proc scan_output_net {flop} {
@@ -299,9 +328,9 @@ dict for {chain flops} $chain_flops {
   incr links [expr {[llength $flops] - 1}]
 
   # RESTITCH
-  # The output port keeps its feed, which moves to the new last flop.
+  # The output port's own feed moves to the new last flop.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tail [port_feed [scan_output_net [lindex $flops end]] $scan_out]
+  set tail [port_feed $scan_out]
   set net [dict get $chain_heads $chain]
   foreach flop $order {
     set input [$flop findITerm SI]
