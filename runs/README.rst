@@ -72,6 +72,15 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 
      - 
+   * - r07
+     - 13e8052
+     - routing and GDS, scan chains restitched by clock leaf
+     - +41.5
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 12,002
    * - r08
      - 5cd18f3 (ECO a)
      - ECO stage to GDS, sign-off slack, electrical, equiv, rtl, frozen
