@@ -48,7 +48,7 @@ Both layouts come from the same placement, that of run r04, whose routed
 layout is the one before. The clock-tree stage, routing and fill were rebuilt
 at commit 13e8052, with four router threads. Slack and
 power are sign-off's (``signoff run ... --only slack`` on both layouts, and
-``--only power`` on the new one).
+``--only power`` likewise).
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +93,8 @@ power are sign-off's (``signoff run ... --only slack`` on both layouts, and
      - +674.5 ps
      - +674.8 ps
    * - power at the workload, TT
-     - not measured
-     - 130.4 mW, of which 74.0 mW in the SRAMs
+     - 130.3 mW
+     - 130.4 mW
    * - global-routing overflow, router violations
      - 0, 0
      - 0, 0
@@ -174,4 +174,4 @@ Checks and what was not run
   ``EQUIV_PLACE_DEF`` set to the clock-tree stage's). The routed netlist was
   not compared.
 - The whole sign-off was not run, nor its clock, electrical and routing checks
-  on the new layout. Power was measured on the new layout only.
+  on the new layout.
