@@ -112,9 +112,10 @@ check-floorplan-test: check-floorplan
 # Counts the buffers that hold repair left in the final netlist, by the paths they pad.
 hold-report: $(FLOW_DIR)/reports/hold_buffers.rpt
 
-$(FLOW_DIR)/reports/hold_buffers.rpt: $(FLOW_DIR)/6_final.v scripts/hold_buffers.py flow/settings.tcl
+# The final stage writes the netlist beside its DEF.
+$(FLOW_DIR)/reports/hold_buffers.rpt: $(FLOW_DIR)/6_final.def scripts/hold_buffers.py flow/settings.tcl
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/hold_buffers.py $< > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
