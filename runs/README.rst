@@ -73,7 +73,7 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 
    * - r07
-     - 13e8052
+     - 77aae05
      - routing and GDS, scan chains restitched by clock leaf
      - +41.5
      - 0

@@ -46,7 +46,7 @@ Results
 
 Both layouts come from the same placement, that of run r04, whose routed
 layout is the one before. The clock-tree stage, routing and fill were rebuilt
-at commit 13e8052, with four router threads. Slack and
+at commit 77aae05, with four router threads. Slack and
 power are sign-off's (``signoff run ... --only slack`` on both layouts, and
 ``--only power`` likewise).
 
@@ -166,7 +166,7 @@ Checks and what was not run
 - The first routed layout with the restitched chains failed the workload run
   on its netlist in sign-off's power check: repair had hung some scan outputs
   behind an inverter that also drives logic, and the restitch had moved that
-  inverter to the new last flop. Commit 13e8052 moves only the scan output's
+  inverter to the new last flop. Commit 77aae05 moves only the scan output's
   own feed, and every figure here is from the build after it.
 - The clock-tree stage's netlist of that build was proved equivalent to the
   RTL with ``scan_en`` at 0 and the scan outputs off
