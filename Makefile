@@ -23,7 +23,7 @@ test: signoff-function
 	$(MAKE) place
 	$(MAKE) equivalence equivalence-test
 	$(MAKE) early
-	$(MAKE) check-floorplan-test hold-report-test
+	$(MAKE) check-floorplan-test hold-report-test eco-count-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 
 # FULL SIGN-OFF
