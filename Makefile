@@ -27,15 +27,35 @@ test: signoff-function
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 
 # FULL SIGN-OFF
-# Every check runs even when an earlier one fails; the target fails if any did.
-signoff: final handoff-eru
+# The base and each ECO revision are built to GDS with their hand-off views, and
+# each gets the whole sign-off and the own checks. Every check runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-eru $(addprefix signoff-,$(ECO_REVISIONS))
+
+signoff:
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/eru || failed="$$failed signoff"; \
+	for revision in eru $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every revision passed"
+
+signoff-eru: final handoff-eru
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eru || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(MAKE) hold-report || failed="$$failed hold-report"; \
+	if [ -n "$$failed" ]; then echo "eru failed:$$failed"; exit 1; fi
+
+$(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
+	@failed=""; \
+	$(SIGNOFF) run signoff/eru_$*.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eru_$* || failed="$$failed signoff"; \
+	$(MAKE) check-$* || failed="$$failed own checks"; \
+	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
 # OWN CHECKS
 # The alternating growth case passes at 100.00 segments per 100 cycles but stays out of the sign-off

@@ -84,7 +84,8 @@ $(addprefix check-,$(ECO_REVISIONS)): check-%: build/%/flow/reports/eco_count.rp
 	  SCAN_TB=build/$*/src/tb || failed="$$failed check-scan"; \
 	$(MAKE) --no-print-directory check-xprop SIM_DIR=build/$*/tb XCHECK_RTL=build/$*/src/rtl \
 	  XCHECK_TB=build/$*/src/tb || failed="$$failed check-xprop"; \
-	$(PYTHON) scripts/check_floorplan.py build/$*/flow/6_final.def || failed="$$failed check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.def build/$*/flow/6_final.def \
+	  || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "$*: failed:$$failed"; exit 1; fi; echo "$*: own checks PASS"
 
 # The count must pass the start case against itself and reject the case that
