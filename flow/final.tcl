@@ -3,7 +3,7 @@ source flow/checks.tcl
 set_thread_count $threads
 
 # DESIGN
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_fix.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $corner_libs($corner) {

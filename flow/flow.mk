@@ -11,6 +11,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/m
 PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/route.tcl
+FIX_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/fix.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/final.tcl
 KLAYOUT ?= klayout
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -24,7 +25,7 @@ define timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 endef
 
-.PHONY: synth floorplan place cts route gds final image early check-floorplan check-floorplan-test \
+.PHONY: synth floorplan place cts route fix gds final image early check-floorplan check-floorplan-test \
   hold-report hold-report-test clean-flow
 
 # SYNTHESIS
@@ -61,8 +62,15 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_cts.def $(ROUTE_SCRIPTS)
 	$(call timed,route,$(PNR) flow/route.tcl,$(FLOW_DIR)/5_route.log)
 	grep -E "GRT-|DRT-" $(FLOW_DIR)/5_route.log > $(FLOW_DIR)/reports/5_route_summary.rpt || true
 
+# LAST HOLD AND REMOVAL MISSES ON THE ROUTED LAYOUT
+fix: $(FLOW_DIR)/5_fix.def
+
+$(FLOW_DIR)/5_fix.def: $(FLOW_DIR)/5_route.def $(SDC_FILES) $(FIX_SCRIPTS)
+	$(call timed,fix,$(PNR) flow/fix.tcl,$(FLOW_DIR)/5_fix.log)
+	cat $(FLOW_DIR)/reports/5_fix.rpt
+
 # FILL AND FINAL DATABASE
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.def $(FINAL_SCRIPTS)
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_fix.def $(FINAL_SCRIPTS)
 	$(call timed,final,$(PNR) flow/final.tcl,$(FLOW_DIR)/6_final.log)
 
 # GDS

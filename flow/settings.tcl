@@ -126,6 +126,13 @@ set sram_tap_reach 100
 set sram_tap_charge 0.2
 set hold_margin 5
 
+# FIX ON THE ROUTED LAYOUT
+# The last hold and removal misses get buffers in front of their endpoints.
+# One such buffer gives at least 8 ps at the fast corner.
+set fix_buffer BUFx2_ASAP7_75t_R
+set fix_buffer_delay 8.0
+set fix_max_endpoints 200
+
 # ROUTING
 set clock_routing_layers M4-M7
 # The spot that overflows first lies along the upper key SRAMs, where M3 meets
