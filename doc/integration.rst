@@ -135,3 +135,33 @@ patterns must allow for it. Shift runs at 100 MHz on both clocks with
 synchronizers, so that ``rst_core_n`` drives the flops directly. Both must be 0
 in functional operation. The SRAMs are not on the chains and have no built-in
 self-test.
+
+Revisions
+---------
+
+Three revisions of the block are handed over, each with its own views. They
+share the outline, the pins, the placement of the base and its clock trees, so
+any of them can replace another in the chip's floorplan without changes to the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - change
+     - choose it when
+   * - ``eru``
+     - the base
+     - neither change is wanted
+   * - ``eru_eco_a``
+     - the downstream MTU compare counts 4 bytes for each inserted tag
+     - frames that grow past the MTU through inserted tags must go to the host
+   * - ``eru_eco_b``
+     - ``STATUS.LENGTH``, a sticky flag for a PPPoE length that disagrees with
+       the received length, cleared by writing 1
+     - software needs to see malformed session frames
+
+The two changes are made on the base independently, so no revision holds both.
+Each revision's specification is the interface specification with the
+revision's patch applied. Software written for the base runs unchanged on
+``eru_eco_b``, whose flag sits in a bit that reads 0 on the base.
