@@ -33,6 +33,8 @@ write_verilog $build_dir/6_final.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/6_final_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 1 -format full_clock_expanded \

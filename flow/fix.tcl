@@ -4,8 +4,15 @@ set_thread_count $threads
 
 # DESIGN
 # Hold and removal are judged at the fast corner alone, as sign-off times them,
-# on wires extracted from the routed layout.
-read_db $build_dir/5_route.odb
+# on wires extracted from the routed layout. Each mode is mended in a session of
+# its own, because constraints read after another mode's keep that mode's
+# exceptions (the functional mode's false hold path from rst_core_n hides the
+# shift mode's removal checks).
+set mode $::env(FIX_MODE)
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set source_db $::env(FIX_FROM)
+set target_db $::env(FIX_TO)
+read_db $build_dir/$source_db.odb
 foreach lib $corner_libs(fast) {
   read_liberty $lib
 }
@@ -18,29 +25,34 @@ set base_insts [dict create]
 foreach inst [$block getInsts] {
   dict set base_insts [$inst getName] 1
 }
+# Extracted wires reach timing through a SPEF of the session's own.
+proc extract_wires {} {
+  set spef $::build_dir/5_fix_$::mode.spef
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+extract_wires
+read_sdc_strict $sdc
 
 # MISSES
-# Every endpoint under the hold margin in either mode, with its worst slack.
+# Every endpoint under the hold margin, with its worst slack.
 proc min_misses {} {
   set misses [dict create]
-  foreach sdc [list $::func_sdc $::shift_sdc] {
-    read_sdc_strict $sdc
-    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
-        -group_path_count 10000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set slack [get_property $path slack]
-      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-        dict set misses $pin $slack
-      }
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+      dict set misses $pin $slack
     }
   }
   return $misses
 }
 
 set misses [min_misses]
-set channel [open $report_dir/5_fix.rpt w]
-puts $channel "Endpoints under the $hold_margin ps hold margin at the fast corner: [dict size $misses]"
+set channel [open $report_dir/5_fix_$mode.rpt w]
+puts $channel "Endpoints under the $hold_margin ps hold margin at the fast corner in mode $mode: [dict size $misses]"
 if {[dict size $misses] > $fix_max_endpoints} {
   flow_fail "[dict size $misses] endpoints miss hold, more than the $fix_max_endpoints that this stage mends"
 }
@@ -97,25 +109,25 @@ foreach net [lsort -unique $touched_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set congestion $report_dir/5_fix_congestion.rpt
+set congestion $report_dir/5_fix_${mode}_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion]} {
   flow_fail "incremental global routing leaves overflow, see $congestion"
 }
-detailed_route -output_drc $report_dir/5_fix_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $report_dir/5_fix_antenna.rpt]
+detailed_route -output_drc $report_dir/5_fix_${mode}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $report_dir/5_fix_${mode}_antenna.rpt]
 if {$antennas} {
   flow_fail "$antennas antenna violations after detailed routing"
 }
 
 # RESULT
+extract_wires
 set left [min_misses]
 puts $channel "Endpoints under the margin after the fix: [dict size $left]"
 dict for {pin slack} $left {
   puts $channel [format "%-60s %7.1f ps" [get_full_name $pin] $slack]
 }
 close $channel
-read_sdc_strict $func_sdc
-write_db $build_dir/5_fix.odb
-write_def $build_dir/5_fix.def
+write_db $build_dir/$target_db.odb
+write_def $build_dir/$target_db.def

@@ -65,9 +65,11 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_cts.def $(ROUTE_SCRIPTS)
 # LAST HOLD AND REMOVAL MISSES ON THE ROUTED LAYOUT
 fix: $(FLOW_DIR)/5_fix.def
 
+# One session for each mode, the functional mode first.
 $(FLOW_DIR)/5_fix.def: $(FLOW_DIR)/5_route.def $(SDC_FILES) $(FIX_SCRIPTS)
-	$(call timed,fix,$(PNR) flow/fix.tcl,$(FLOW_DIR)/5_fix.log)
-	cat $(FLOW_DIR)/reports/5_fix.rpt
+	$(call timed,fix func,FIX_MODE=func FIX_FROM=5_route FIX_TO=5_fix_func $(PNR) flow/fix.tcl,$(FLOW_DIR)/5_fix_func.log)
+	$(call timed,fix shift,FIX_MODE=shift FIX_FROM=5_fix_func FIX_TO=5_fix $(PNR) flow/fix.tcl,$(FLOW_DIR)/5_fix_shift.log)
+	cat $(FLOW_DIR)/reports/5_fix_func.rpt $(FLOW_DIR)/reports/5_fix_shift.rpt
 
 # FILL AND FINAL DATABASE
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_fix.def $(FINAL_SCRIPTS)
