@@ -110,8 +110,8 @@ a0cabe0 applied to copies of the sources.
      - pass, pass
      - pass, pass
    * - worst setup and hold, flow's extraction, base and revision
-     - +87.4 / +8.6 ps, +87.4 / +8.6 ps
-     - +87.4 / +8.6 ps, +87.4 / +1.8 ps
+     - +87.4 / +7.5 ps, +87.4 / +7.5 ps
+     - +87.4 / +7.5 ps, +87.4 / +1.8 ps
 
 For ECO a, the MTU compare's path at the slow corner by the flow's extraction:
 
@@ -123,13 +123,13 @@ For ECO a, the MTU compare's path at the slow corner by the flow's extraction:
      - ECO a
    * - context registers to ``mtu_over`` (setup)
      - +271.7 ps
-     - +187.6 ps
+     - +189.0 ps
    * - ``mtu_over`` to the shift select (setup)
      - +442.9 ps
-     - +442.8 ps
+     - +442.9 ps
    * - into ``mtu_over`` (hold, fast corner)
      - +77.1 ps
-     - +55.1 ps
+     - +55.0 ps
 
 The floorplan check fails on both revisions, as on the base, only on the
 starting utilization of 46.52%, which the ECOs do not change.
