@@ -24,9 +24,11 @@ Keep-out for the process monitor
 
 A 25 x 25 um square in the northeast corner of the die holds no rows, cells,
 pins or shapes on M1 to M4. The chip's process monitor is placed there by the
-top, and its own wiring may use M1 to M4 inside the square. The block's M5 to M7
+top, and its own wiring may use M1 to M4 inside the square. The block's M5 and M6
 supply straps cross the square, so the monitor must not use those layers. The
-LEF abstract carries the square as an opening in its M1 to M4 obstructions.
+LEF abstract carries the square as an opening in its M1 to M4 obstructions, and
+since the macro is still a rectangle, the top's placer must allow the monitor
+to overlap it.
 
 Power
 -----
