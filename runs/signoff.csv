@@ -1,0 +1,18 @@
+name,figure,value
+eru,bench_cycles,14178
+eru,bench_first_latency_cycles,20
+eru,bench_lookup_rate_pct,100
+eru,bench_segment_rate_pct,99.9
+eru,cell_area_um2,12434.5
+eru,core_area_um2,77271.7
+eru,die_area_um2,78550
+eru,excepted_endpoints,1332
+eru,exceptions,10
+eru,hold_slack_ns,0.007415
+eru,max_delays_ns,1
+eru,period_ns,1
+eru,power_mw,131.772
+eru,setup_slack_ns,0.100164
+eru,synth_cells,58438
+eru,timed_endpoints,78676
+eru,wire_length_um,741380
