@@ -4,8 +4,11 @@ Run r09: closure of the frozen outline and the ECOs on its base
 This run took the frozen outline, with attempt 2 of the flow control (run r06)
 and the chains restitched by clock leaf (run r07), through a build from an empty
 build folder, the whole sign-off of the base with ``--record``, and the two ECO
-stages on that base. Everything was built from commit 7a72f7c's sources, whose
-flow and RTL were unchanged in the later commits of this run.
+stages on that base. Everything was built from the sources of commit 9b77588,
+whose flow, RTL and patches were unchanged in the later commits of this run.
+The whole sign-off of the base is summarized in the base's closure note, with
+its verdict lines in ``r09/signoff_verdicts.txt`` and the worst path of each
+mode, corner and check in ``r09/worst_paths.txt``.
 
 Routing
 -------
