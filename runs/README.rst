@@ -90,3 +90,12 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (incremental)
      - 0 (router)
      - 
+   * - r09
+     - 9b77588
+     - empty build to GDS, fix stage, whole sign-off of the base, ECO stages
+     - +100.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,434
