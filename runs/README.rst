@@ -82,7 +82,7 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (router)
      - 12,002
    * - r08
-     - 5cd18f3 (ECO a)
+     - 66692c5 (ECO a)
      - ECO stage to GDS, sign-off slack, electrical, equiv, rtl, frozen
      - +113.8
      - 0

@@ -8,9 +8,9 @@ The change is one register's next state, ``mtu_over`` of the header builder's
 first stage (``u_header.g_h1[3].part[60]``), which feeds the outcome and the
 shift select of the second stage.
 
-We ran ``make eco_a`` with the ECO stage of commit 5cd18f3 on the routed base
+We ran ``make eco_a`` with the ECO stage of commit 66692c5 on the routed base
 of the frozen outline in ``build/flow``, which was not rebuilt for this run.
-The stage of commit f78be2e, which changes only the splicing of new flops,
+The stage of commit 92bb04e, which changes only the splicing of new flops,
 gave the same netlist and DEF again.
 The revision's patches (``eco/eco_a/rtl.patch``, ``interface.patch``) were
 applied to a copy of the sources in ``build/eco_a/src``, which was synthesized
