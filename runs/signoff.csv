@@ -16,3 +16,20 @@ eru,setup_slack_ns,0.100164
 eru,synth_cells,58438
 eru,timed_endpoints,78676
 eru,wire_length_um,741380
+eru_eco_a,bench_cycles,14178
+eru_eco_a,bench_first_latency_cycles,20
+eru_eco_a,bench_lookup_rate_pct,100
+eru_eco_a,bench_segment_rate_pct,99.9
+eru_eco_a,cell_area_um2,12438.3
+eru_eco_a,core_area_um2,77271.7
+eru_eco_a,die_area_um2,78550
+eru_eco_a,excepted_endpoints,1332
+eru_eco_a,exceptions,10
+eru_eco_a,hold_slack_ns,0.007365
+eru_eco_a,max_delays_ns,1
+eru_eco_a,period_ns,1
+eru_eco_a,power_mw,131.792
+eru_eco_a,setup_slack_ns,0.100164
+eru_eco_a,synth_cells,56190
+eru_eco_a,timed_endpoints,78676
+eru_eco_a,wire_length_um,741971
