@@ -33,3 +33,20 @@ eru_eco_a,setup_slack_ns,0.100164
 eru_eco_a,synth_cells,56190
 eru_eco_a,timed_endpoints,78676
 eru_eco_a,wire_length_um,741971
+eru_eco_b,bench_cycles,14178
+eru_eco_b,bench_first_latency_cycles,20
+eru_eco_b,bench_lookup_rate_pct,100
+eru_eco_b,bench_segment_rate_pct,99.9
+eru_eco_b,cell_area_um2,12474.4
+eru_eco_b,core_area_um2,77271.7
+eru_eco_b,die_area_um2,78550
+eru_eco_b,excepted_endpoints,1336
+eru_eco_b,exceptions,10
+eru_eco_b,hold_slack_ns,0.000603
+eru_eco_b,max_delays_ns,1
+eru_eco_b,period_ns,1
+eru_eco_b,power_mw,131.917
+eru_eco_b,setup_slack_ns,0.100136
+eru_eco_b,synth_cells,58504
+eru_eco_b,timed_endpoints,78776
+eru_eco_b,wire_length_um,745763

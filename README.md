@@ -19,32 +19,32 @@ database, `eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
 length-mismatch flag). The figures come from the whole sign-off runs that
 `make signoff` makes, one for each revision, run one after another on builds
 from the sources of commit 9b77588, the base's from an empty build folder (run
-r09). The ECO b revision's whole run had not finished at this commit, so its
-column holds only the ECO stage's own figures.
+r09). Each revision's whole run passed every sign-off check (the base's
+`record` only once its stale open item was dropped).
 
 | target | specification | `eru` | `eru_eco_a` | `eru_eco_b` |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | every check passed but `record` (stale open item, since dropped; rechecked) | SIGNOFF PASS | not yet run whole |
-| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +100.2 / +224.6 / +272.8 ps | +100.2 / +224.2 / +272.2 ps |  |
-| hold, `func`, SS / TT / FF | 8 ps uncertainty | +26.5 / +12.8 / +7.4 ps | +26.5 / +12.8 / +7.4 ps |  |
-| setup and hold, `shift` (10 ns), worst corner | met | +641.7 ps, +7.4 ps | +641.7 ps, +7.4 ps |  |
-| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 13.9 / 2.1 ps | 13.9 / 2.0 ps |  |
-| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |  |
-| clock slew at registers, typical | at most 60 ps | 24.8 ps | 24.8 ps |  |
-| static IR drop, VDD / VSS | within 2% per rail | 0.30% / 0.25% | 0.30% / 0.25% |  |
-| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 |  |
+| sign-off verdict | SIGNOFF PASS | every check passed but `record` (stale open item, since dropped; rechecked) | SIGNOFF PASS | SIGNOFF PASS |
+| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +100.2 / +224.6 / +272.8 ps | +100.2 / +224.2 / +272.2 ps | +100.1 / +224.6 / +273.1 ps |
+| hold, `func`, SS / TT / FF | 8 ps uncertainty | +26.5 / +12.8 / +7.4 ps | +26.5 / +12.8 / +7.4 ps | +26.6 / +11.7 / +0.6 ps |
+| setup and hold, `shift` (10 ns), worst corner | met | +641.7 ps, +7.4 ps | +641.7 ps, +7.4 ps | +641.7 ps, +0.6 ps |
+| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 13.9 / 2.1 ps | 13.9 / 2.0 ps | 13.9 / 4.6 ps |
+| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
+| clock slew at registers, typical | at most 60 ps | 24.8 ps | 24.8 ps | 24.8 ps |
+| static IR drop, VDD / VSS | within 2% per rail | 0.30% / 0.25% | 0.30% / 0.25% | 0.30% / 0.25% |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base |
-| die area | frozen outline, at most 78,552 um2 | 78,550 um2 | 78,550 um2 |  |
-| cells | about 50,000 | 58,438 synthesized, 74,250 placed | 56,190 synthesized, 74,288 placed |  |
+| die area | frozen outline, at most 78,552 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 |
+| cells | about 50,000 | 58,438 synthesized, 74,250 placed | 56,190 synthesized, 74,288 placed | 58,504 synthesized, 74,612 placed |
 | starting utilization, floorplan stage | 46% (45.5 to 46.5) | 46.52% (open) | same base | same base |
-| SLVT cells | at most 28% | 1.3% (final layout, own check) | 1.3% |  |
-| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 |  |
+| SLVT cells | at most 28% | 1.3% (final layout, own check) | 1.3% | 1.4% |
+| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 |
 | alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run |
-| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100 |  |
-| first-segment latency | at most 20 cycles | 20 | 20 |  |
-| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% |  |
-| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% |  |
-| power at the workload | | 131.8 mW (74.0 in SRAMs) | 131.8 mW |  |
+| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100 | 100 |
+| first-segment latency | at most 20 cycles | 20 | 20 | 20 |
+| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% |
+| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
+| power at the workload | | 131.8 mW (74.0 in SRAMs) | 131.8 mW | 131.9 mW |
 | ECO instances added or moved | at most 500 | | 61 (23 removed, none resized) | 369 (7 removed, none resized) |
 | ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) |
 
@@ -86,8 +86,11 @@ Open:
   a point, after the seventh output-queue entry (`signoff/pending`,
   `starting_utilization`). The floorplan check, and so `make signoff`, fails on
   it for every revision.
-- The whole sign-off run of `eru_eco_b`, and so release 1.0. `eru_eco_a` passed
-  its whole sign-off (SIGNOFF PASS, `doc/closure_eru_eco_a.rst`).
+- Release 1.0 is not named. Both ECO revisions passed their whole sign-off
+  (SIGNOFF PASS, `doc/closure_eru_eco_a.rst`, `doc/closure_eru_eco_b.rst`), but
+  the figures come from three runs, one for each revision, not from one
+  `make signoff` from an empty build on a release commit, and `make signoff`
+  fails on the open item above.
 - Not checked: pin access to the abstract's pins from a top (most pin shapes lie
   under an obstruction of their own layer), the Liberty models against flat
   timing in a top, and the SRAMs, which have typical views only and no layout.
