@@ -37,7 +37,11 @@ set_design_rules -same_polarity
 read_rtl -top eru $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $stages
+# High effort, which also builds at the default effort and keeps the better
+# of the two by its estimate: against the default it gave 87 um2 less cell area
+# and 3,181 fewer cells, and the starting utilization at the floorplan stage
+# fell from 46.52% to 46.41% (run r10).
+synthesize -effort high -stages $stages
 
 # REPORTS
 file mkdir $reports
