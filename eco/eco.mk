@@ -7,7 +7,7 @@
 ECO_REVISIONS := $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
 ECO_COPIED := $(shell find rtl tb model constraints -type f) doc/interface.rst design.json
 ECO_BUDGET := 500
-ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/eco_timing.tcl scripts/eco_cone.py
+ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/eco_timing.tcl flow/fix.tcl scripts/eco_cone.py
 eco_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Every step of a revision is kept, though make reaches it by a chain of patterns.
@@ -43,7 +43,9 @@ build/%/synth/eru.synth.v: build/%/src/design.json tools/synth.tcl
 # ECO STAGE
 # The equivalence run of the base's synthesis against the revision's names the
 # points whose logic changed (changed.txt). Their cones are copied from the
-# revision's synthesis into the base's routed database.
+# revision's synthesis into the base's routed database. The ECO's own hold
+# repair works on estimated wires, so the fix stage then mends hold on the
+# extracted wires of the routed revision, one mode a session, as for the base.
 build/%/flow/6_final.def: build/%/synth/eru.synth.v build/%/synth/changed.txt $(SYNTH_DIR)/eru.synth.v \
   $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
 	mkdir -p $(@D)/reports
@@ -51,6 +53,11 @@ build/%/flow/6_final.def: build/%/synth/eru.synth.v build/%/synth/changed.txt $(
 	  --prefix $* --max-cells $(ECO_BUDGET) --out $(@D)/cone.tcl --report $(@D)/reports/eco_cone.rpt
 	ECO_REVISION=$* $(PNR) flow/eco.tcl > $(@D)/6_eco.log 2>&1 \
 	  || { tail -30 $(@D)/6_eco.log; echo "ECO stage failed, see $(@D)/6_eco.log"; exit 1; }
+	FIX_REVISION=$* FIX_MODE=func FIX_FROM=6_eco FIX_TO=6_eco_fix_func $(PNR) flow/fix.tcl > $(@D)/6_fix_func.log 2>&1 \
+	  || { tail -30 $(@D)/6_fix_func.log; echo "fix stage failed, see $(@D)/6_fix_func.log"; exit 1; }
+	FIX_REVISION=$* FIX_MODE=shift FIX_FROM=6_eco_fix_func FIX_TO=6_final $(PNR) flow/fix.tcl > $(@D)/6_fix_shift.log 2>&1 \
+	  || { tail -30 $(@D)/6_fix_shift.log; echo "fix stage failed, see $(@D)/6_fix_shift.log"; exit 1; }
+	cat $(@D)/reports/5_fix_func.rpt $(@D)/reports/5_fix_shift.rpt
 	@for layout in base final; do \
 	  ECO_REVISION=$* ECO_LAYOUT=$$layout $(PNR) flow/eco_timing.tcl > $(@D)/6_eco_timing_$$layout.log 2>&1 \
 	    || { tail -30 $(@D)/6_eco_timing_$$layout.log; exit 1; }; \

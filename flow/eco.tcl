@@ -563,9 +563,9 @@ if {$antennas} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_unconstrained 6_final
+check_unconstrained 6_eco
 check_macros
-check_supplies 6_final
+check_supplies 6_eco
 
 set channel [open $report_dir/eco_edits.rpt w]
 foreach inst [new_insts] {
@@ -586,6 +586,7 @@ set changes [concat [lmap line $removed { lindex $line 0 }] $hung]
 puts $channel "except = \[[join [lmap name $changes { format {"%s"} [string map {\\ {}} $name] }] {, }]\]"
 close $channel
 
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog $eco_dir/6_final.v
+# The fix stage then mends hold on the extracted wires and writes 6_final.
+write_db $eco_dir/6_eco.odb
+write_def $eco_dir/6_eco.def
+write_verilog $eco_dir/6_eco.v
