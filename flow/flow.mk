@@ -105,8 +105,7 @@ check-floorplan: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $^
 
 # The check must reject every case for the reason that the case's '# expect:'
-# line gives. Its verdict on the design itself is check-floorplan, which fails
-# while the starting utilization stays a listed miss.
+# line gives. Its verdict on the design itself is check-floorplan.
 check-floorplan-test:
 	@mkdir -p $(FLOW_DIR)
 	@for case in tests/cases/floorplan_*.def; do \

@@ -99,3 +99,13 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0
      - 12,434
+   * - r10
+     - e81ebe9, 0a11505
+     - synthesis at high effort and the fix stage on the ECO revisions, to GDS
+       with hand-off views (no sign-off)
+     - +110.4 (flow's extraction)
+     - 0
+     - +8.0 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 12,250
