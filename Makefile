@@ -28,7 +28,10 @@ test: signoff-function
 
 # FULL SIGN-OFF
 # The base and each ECO revision are built to GDS with their hand-off views, and
-# each gets the whole sign-off and the own checks. Every check runs even when an
+# each gets the whole sign-off and the own checks: for an ECO revision also the
+# equivalence of its final netlist with its patched RTL, and for every revision
+# the timing models against flat timing (both added after release 1.0, whose
+# run had them run by hand on the same build). Every check runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -49,12 +52,15 @@ signoff-eru: final handoff-eru
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
 	$(MAKE) hold-report || failed="$$failed hold-report"; \
+	$(MAKE) check-models-eru check-models-test || failed="$$failed check-models"; \
 	if [ -n "$$failed" ]; then echo "eru failed:$$failed"; exit 1; fi
 
 $(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
 	@failed=""; \
 	$(SIGNOFF) run signoff/eru_$*.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eru_$* || failed="$$failed signoff"; \
 	$(MAKE) check-$* || failed="$$failed own checks"; \
+	$(MAKE) equivalence-$* || failed="$$failed equivalence"; \
+	$(MAKE) check-models-eru_$* || failed="$$failed check-models"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
 # OWN CHECKS

@@ -175,13 +175,43 @@ every output, the port budgets and clock uncertainties of the specification,
 ``scan_en`` and ``scan_mode`` held by case analysis in each mode, and the
 derates above.
 
+Models against flat timing
+--------------------------
+
+``make check-models`` times each revision's model at each corner against the
+flat timing of the same revision, port by port (``flow/handoff_compare.tcl``,
+``scripts/model_compare.py``). The flat side is the routed layout with the
+corner's SPEF, timed alone. The model side is a top whose one instance is the
+block's model. Both read the same port constraints, written from
+``REV_func.sdc``: clocks with their uncertainty and propagated, every port
+delay against the clock at its port (without the reference register that the
+block's budgets use), loads, the SRAM derates and the case analysis of
+``scan_en`` and ``scan_mode``. Exceptions and lines that name inner objects are
+left out on both sides, and any command that the filter does not know fails
+it. The worst setup and hold slack of every port must agree within 2 ps, and a
+port with a slack on one side only fails.
+
+On the views of release run r11 (after that run, on its build), every
+revision passed: 2,480 port slacks for each revision and corner, the largest
+difference 1.3 ps at the slow corner (``eru_eco_b``, ``ahb_hrdata[5]`` setup)
+and 0.6 ps at the fast one.
+
+``make check-models-test`` puts the slow model in place of the fast one, as a
+session with both corners loaded would write it, and the comparison must fail.
+On the same build it failed with differences up to 442 ps.
+
+Six ports have no timed path on either side and are not compared:
+``ahb_haddr[0]``, ``ahb_haddr[1]`` and ``ahb_htrans[0]``, which no logic reads,
+``scan_en`` and ``scan_mode``, which the functional mode holds constant, and
+``rst_core_n``, which the constraints give no port delay.
+
 Not checked
 -----------
 
 - Pin access from a top has not been tried. In the base abstract, 1,245 of the
-  1,248 signal pin shapes lie under a merged obstruction of their own layer. OpenROAD's ``write_abstract_lef`` on the
-  DEF of the same layout gave exactly the same pins and obstructions.
-- The timing models were read back by OpenSTA, but their arcs have not been
-  compared with flat timing of the netlist and SPEF inside a top.
-- No view of ``eru_eco_a`` or ``eru_eco_b`` has been built from its own layout
-  yet.
+  1,248 signal pin shapes lie under a merged obstruction of their own layer.
+  OpenROAD's ``write_abstract_lef`` on the DEF of the same layout gave exactly
+  the same pins and obstructions.
+- The models are compared with the block's flat timing alone, not inside a top
+  with its own clock tree, and the recovery and removal arcs of ``rst_core_n``
+  are not compared.

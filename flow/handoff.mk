@@ -90,3 +90,52 @@ check-abstract-test: $(HANDOFF_DIR)/eru/eru.checked
 	  fi; \
 	  echo "$$case: rejected ($$expect)"; \
 	done
+
+# TIMING MODELS AGAINST FLAT TIMING
+# Each revision's model at each corner is timed in a top that holds it as its
+# one instance, and the routed layout with that corner's SPEF is timed alone,
+# both under the same port constraints of the functional mode. The worst setup
+# and hold slack of every port must agree within MODEL_TOLERANCE ps.
+MODEL_TOLERANCE := 2
+MODEL_SCRIPTS := flow/handoff_compare.tcl scripts/model_compare.py $(HANDOFF_SCRIPTS)
+
+.PHONY: check-models $(REVISIONS:%=check-models-%) check-models-test
+check-models: $(REVISIONS:%=check-models-%)
+
+define model_revision
+check-models-$(1): $(HANDOFF_DIR)/$(1)/compare/checked
+
+$(HANDOFF_DIR)/$(1)/compare/checked: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF_DIR)/$(1)/$(1)_fast.lib \
+  $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1).v $(MODEL_SCRIPTS)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/model_compare.py sdc $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_func.sdc \
+	  $$(@D)/ports.sdc $$(@D)/top.v
+	@for corner in slow fast; do \
+	  for side in flat model; do \
+	    ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CORNER=$$$$corner ERU_SIDE=$$$$side \
+	      $(PNR) flow/handoff_compare.tcl > $$(@D)/$$$${side}_$$$$corner.log 2>&1 \
+	      || { tail -20 $$(@D)/$$$${side}_$$$$corner.log; echo "$(1): $$$$side timing at $$$$corner failed"; exit 1; }; \
+	  done; \
+	  echo "$(1), $$$$corner corner:"; \
+	  $(PYTHON) scripts/model_compare.py compare $$(@D)/flat_$$$$corner.tsv $$(@D)/model_$$$$corner.tsv \
+	    --tolerance $(MODEL_TOLERANCE) || exit 1; \
+	done
+	touch $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call model_revision,$(revision),$(LAYOUT_$(revision)))))
+
+# The slow model in place of the fast one, as a session with both corners
+# loaded would write it, must fail against the fast flat timing.
+check-models-test: $(HANDOFF_DIR)/eru/compare/checked
+	@ERU_LAYOUT=$(FLOW_DIR) ERU_VIEWS=$(HANDOFF_DIR)/eru ERU_REVISION=eru ERU_CORNER=fast ERU_SIDE=model \
+	  ERU_MODEL=$(HANDOFF_DIR)/eru/eru_slow.lib ERU_TSV=$(HANDOFF_DIR)/eru/compare/case_slow_model.tsv \
+	  $(PNR) flow/handoff_compare.tcl > $(HANDOFF_DIR)/eru/compare/case_slow_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/eru/compare/case_slow_model.log; exit 1; }
+	@if $(PYTHON) scripts/model_compare.py compare $(HANDOFF_DIR)/eru/compare/flat_fast.tsv \
+	    $(HANDOFF_DIR)/eru/compare/case_slow_model.tsv --tolerance $(MODEL_TOLERANCE) \
+	    > $(HANDOFF_DIR)/eru/compare/case_slow_model.txt; then \
+	  cat $(HANDOFF_DIR)/eru/compare/case_slow_model.txt; echo "check-models-test: the slow model passed as the fast one"; exit 1; \
+	fi
+	@head -3 $(HANDOFF_DIR)/eru/compare/case_slow_model.txt
+	@echo "check-models-test: the slow model in place of the fast one was rejected"
