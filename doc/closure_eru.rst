@@ -2,26 +2,29 @@ Jarrah-ERU closure note: base revision ``eru``
 =============================================
 
 The base revision is the frozen RTL with the second spill-credit design (run
-r06), laid out on the frozen outline of 196.56 x 393.12 um with the scan chains
-restitched by clock leaf (run r07) and the last hold and removal misses mended
-on the routed layout (run r09). It was built from an empty build folder with the
-sources of commit 9b77588, and judged by one whole sign-off run (``make signoff-eru SIGNOFF_FLAGS=--record``, eight cores,
-about 50 minutes). The verdict lines are in ``runs/r09/signoff_verdicts.txt``,
-the worst path of each mode, corner and check in ``runs/r09/worst_paths.txt``.
+r06), synthesized at high effort (run r10) and laid out on the frozen outline of
+196.56 x 393.12 um, with the scan chains restitched by clock leaf (run r07) and
+the last hold and removal misses mended on the routed layout (runs r09, r10).
+It was built from an empty build folder on release commit dbc6373 and judged by
+the release run r11: one ``make signoff SIGNOFF_FLAGS=--record``, which ran the
+base's whole sign-off (eight cores, about 50 minutes) and its own checks before
+those of the two ECO revisions. The verdict lines are in
+``runs/r11/eru_verdicts.txt``, the worst path of each mode, corner and check in
+``runs/r11/eru_worst_paths.txt``.
 
 What was run
 ------------
 
-- Every check of the sign-off command: 29 passed, four had nothing to judge
-  (frozen, antenna, levels, faults) and ``record`` failed only because the open
-  item for its missing row was still listed. The row's figures were written by
-  that run and committed in ``runs/signoff.csv``, the open item was dropped, and
-  a run of ``design,bench,size,record`` then passed the record check with them.
-- The own checks after the sign-off: the scan shift simulation through all 40
-  chains of the final netlist, the four-state reset check and the alternating
-  72/64-byte traffic passed. The floorplan check failed on the starting
-  utilization alone (below).
-- The hold-buffer count of the final layout (``make hold-report``).
+- Every check of the sign-off command: SIGNOFF PASS, 29 passed and five had
+  nothing to judge (frozen, antenna, levels, faults, and record, which wrote the
+  revision's row of ``runs/signoff.csv``).
+- The own checks after the sign-off: the floorplan check (starting utilization,
+  keep-out, pin sides, macros, chains, routing layers), the scan shift
+  simulation through all 40 chains of the final netlist, the four-state reset
+  check and the alternating 72/64-byte traffic passed, and the hold-buffer
+  count was written.
+- After the run, on the same build: ``make check-models-eru``, the timing models
+  against the flat timing, port by port (``doc/handoff.rst``).
 
 Figures
 -------
@@ -33,38 +36,44 @@ Figures
      - value
      - limit
    * - setup slack, ``func``, SS / TT / FF
-     - +100.2 / +224.6 / +272.8 ps
+     - +116.9 / +211.6 / +262.1 ps
      - 0
    * - hold slack, ``func``, SS / TT / FF
-     - +26.5 / +12.8 / +7.4 ps
+     - +29.5 / +18.4 / +6.9 ps
      - 0
    * - setup and hold slack, ``shift``, worst corner
-     - +641.7 ps, +7.4 ps
+     - +667.3 ps, +6.9 ps
      - 0
    * - port skew, ``clk_core`` / ``clk_ahb``, SS
-     - 13.9 / 2.1 ps
+     - 18.2 / 2.0 ps
      - 50 / 125 ps
    * - clock slew at registers, typical corner
-     - 24.8 ps
+     - 26.2 ps
      - 60 ps
    * - clock skew
-     - 29.7 ps
+     - 31.2 ps
      - 
    * - static IR drop, VDD / VSS
-     - 0.30% / 0.25%
+     - 0.34% / 0.32%
      - 2%
    * - power at the workload, of which SRAMs
-     - 131.8 mW, 74.0 mW
+     - 130.5 mW, 74.1 mW
      - 
    * - DRC, router violations, LVS
      - 0, 0, pass
      - 0
    * - synthesized cells, placed cells, registers
-     - 58,438, 74,250, 18,640
+     - 55,257, 70,560, 18,640
      - 150,000 synthesized
    * - cell area without macros
-     - 12,434 um2
+     - 12,250 um2
      - 
+   * - starting utilization, floorplan stage
+     - 46.41%
+     - 45.5 to 46.5%
+   * - SLVT cells, placed
+     - 892 of 61,128 (1.5%)
+     - 28%
    * - die area
      - 78,550 um2
      - 78,552 um2
@@ -81,18 +90,21 @@ Figures
      - 96.7%, 95.0%
      - 85%, 70%
    * - hold buffers
-     - 6,975 (566 um2), 9.4% of the cells
+     - 6,019 (488 um2), 8.5% of the cells
      - 
 
 What failed or went unchecked
 -----------------------------
 
-- The starting utilization at the floorplan stage is 46.52%, above the 46.5%
-  that the specification's 46% allows. The seventh output-queue entry of the
-  second spill-credit design added it to an outline that was frozen at 45.96%.
-  It is an open item (``starting_utilization``).
+- Nothing failed.
 - Timing through the SRAMs rests on their typical-only views, with a 10% derate
   at every corner, and the SRAMs have no layout in the GDS.
 - LVS compares pins and nets with the database, not devices.
 - Sign-off judges no scan path, which the own scan simulation covers at zero
   delay, and no test-mode timing beyond the shift mode.
+- Hold at the fast corner has 6.9 ps of margin. Flat timing inside a top can
+  read hold a few picoseconds worse than the block alone; the models match the
+  block's own timing within 2 ps (``make check-models``), but no top has been
+  timed.
+- The route stage's hold repair still pads input ports: 1,920 of the 6,019 hold
+  buffers sit on port-input paths.

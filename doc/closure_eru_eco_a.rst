@@ -6,20 +6,32 @@ that the header builder inserts: a downstream frame goes to the host with reason
 3 when its L3 length plus 4m exceeds the context's MTU, m being the context's
 tag count (3 counts as 2). The patches are in ``eco/eco_a/``.
 
-The ECO stage (``make eco_a``) changed the routed database of the base
-(run r09) by script: the changed cones were copied from the synthesis of the
-patched RTL, new cells placed in free sites with every base cell locked, new
-flops hung on existing clock leaves and spliced into the nearest scan chain, and
-only the touched nets routed again. Everything was built from the sources of
-commit 9b77588 and judged by one whole sign-off run (``make signoff-eco_a
-SIGNOFF_FLAGS=--record``, eight cores), whose verdict was SIGNOFF PASS.
+The ECO stage (``make eco_a``) changed the routed database of the base by
+script: the changed cones were copied from the synthesis of the patched RTL,
+new cells placed in free sites with every base cell locked, new flops hung on
+existing clock leaves and spliced into the nearest scan chain, and only the
+touched nets routed again. The fix stage then looked for hold and removal
+misses on the extracted wires, one mode a session, and found none. The
+revision was built from an empty build folder on release commit dbc6373, after
+the base, and judged in the release run r11 (``make signoff
+SIGNOFF_FLAGS=--record``, eight cores), whose verdict for it was SIGNOFF PASS.
+The verdict lines are in ``runs/r11/eru_eco_a_verdicts.txt``, the worst path
+of each mode, corner and check in ``runs/r11/eru_eco_a_worst_paths.txt``.
 
 What was run
 ------------
 
-- Every check of the sign-off command: 30 passed, nothing to judge: antenna, levels, faults, record. The ``frozen`` check held ports, pins, pin order, outline, placement and clock tree to the base's routed DEF, with the ECO's cells listed as exceptions.
-- Equivalence of the final netlist with the patched RTL (``make equivalence-eco_a``): proved.
-- The own checks (``make check-eco_a``): the instance count, the scan shift simulation through all 40 chains and the four-state reset check passed; the floorplan check failed on the base's starting utilization alone.
+- Every check of the sign-off command: 30 passed, nothing to judge: antenna,
+  levels, faults, and record, which wrote the revision's row of
+  ``runs/signoff.csv``. The ``frozen`` check held ports, pins, pin order,
+  outline, placement and clock tree to the base's routed DEF, with the ECO's
+  removed cells listed as exceptions, and found no change.
+- The own checks in the same run (``make check-eco_a``): the instance count,
+  the scan shift simulation through all 40 chains, the four-state reset check
+  and the floorplan check passed.
+- After the run, on the same build: equivalence of the final netlist with the
+  patched RTL (``make equivalence-eco_a``), proved in 19 s, and the timing
+  models against the flat timing (``make check-models-eru_eco_a``).
 
 Figures
 -------
@@ -31,31 +43,34 @@ Figures
      - value
      - limit
    * - instances added, moved, resized, removed
-     - 61, 0, 0, 23
+     - 57, 0, 0, 16
      - 500 added or moved
    * - setup slack, ``func``, SS / TT / FF
-     - +100.2 / +224.2 / +272.2 ps
+     - +115.0 / +212.0 / +261.9 ps
      - 0
    * - hold slack, ``func``, SS / TT / FF
-     - +26.5 / +12.8 / +7.4 ps
+     - +29.5 / +18.4 / +6.9 ps
      - 0
    * - setup and hold slack, ``shift``, worst corner
-     - +641.7 ps, +7.4 ps
+     - +667.7 ps, +6.9 ps
      - 0
+   * - port skew, ``clk_core`` / ``clk_ahb``, SS
+     - 18.2 / 2.0 ps
+     - 50 / 125 ps
    * - clock slew at registers, typical corner
-     - 24.8 ps
+     - 26.2 ps
      - 60 ps
    * - static IR drop, VDD / VSS
-     - 0.30% / 0.25%
+     - 0.34% / 0.32%
      - 2%
    * - power at the workload
-     - 131.8 mW
+     - 130.5 mW
      - 
    * - DRC, router violations, LVS
      - 0, 0, pass
      - 0
    * - synthesized cells, placed cells
-     - 56,190, 74,288
+     - 55,386, 70,601
      - 
    * - segment rate, lookup rate, first-segment latency
      - 99.9, 100, 20 cycles
@@ -67,20 +82,17 @@ Figures
      - 96.7%, 95.0%
      - 85%, 70%
 
-
-The MTU compare's paths at the slow corner, by the flow's extraction of the
-base and of the revision (run r09): context registers to ``mtu_over`` +271.7 ps
-on the base and +189.0 ps after the ECO, ``mtu_over`` to the shift select
-+442.9 ps on both, and hold into ``mtu_over`` at the fast corner +77.1 ps and
-+55.0 ps.
+The MTU decision is held in ``u_header.g_h1[3].part[61]``, the point whose
+logic the ECO changed. Its paths at the slow corner, by the flow's extraction
+of the base and of the revision in the same build: context registers to that
+register +289.9 ps on the base and +198.9 ps after the ECO; that register to
+the shift select (``u_header.frame_shift[3]``) +454.7 ps and +454.6 ps; hold
+into it at the fast corner +57.0 ps and +54.0 ps.
 
 What failed or went unchecked
 -----------------------------
 
-- The floorplan check fails on the starting utilization of 46.52%, which the ECO
-  takes from the base unchanged (open item ``starting_utilization``).
-- The record check compared nothing: the run wrote the revision's first row of
-  ``runs/signoff.csv``.
+- Nothing failed.
 - The directed MTU frames run inside the bench's ``exceptions`` run, so that the
   revision keeps the sign-off bench's twelve runs. They fail on the base's RTL,
   which shows that they see the change.

@@ -7,20 +7,35 @@ cleared by writing 1. The event crosses into ``clk_ahb`` as a toggle through a
 two-flop synchronizer, listed as a crossing in the revision's sign-off
 configuration. The patches are in ``eco/eco_b/``.
 
-The ECO stage (``make eco_b``) changed the routed database of the base
-(run r09) by script: the changed cones were copied from the synthesis of the
-patched RTL, new cells placed in free sites with every base cell locked, new
-flops hung on existing clock leaves and spliced into the nearest scan chain, and
-only the touched nets routed again. Everything was built from the sources of
-commit 9b77588 and judged by one whole sign-off run (``make signoff-eco_b
-SIGNOFF_FLAGS=--record``, eight cores), whose verdict was SIGNOFF PASS.
+The ECO stage (``make eco_b``) changed the routed database of the base by
+script: the changed cones were copied from the synthesis of the patched RTL,
+new cells placed in free sites with every base cell locked, new flops hung on
+existing clock leaves and spliced into the nearest scan chain, and only the
+touched nets routed again. The fix stage then timed hold and removal on the
+extracted wires, one mode a session, and put one buffer in front of the scan
+input of ``u_ahb.length_error``, a new flop, which had 1.3 ps against the
+flow's 5 ps margin (run r10). The revision was built from an empty build
+folder on release commit dbc6373, after the base and ECO a, and judged in the
+release run r11 (``make signoff SIGNOFF_FLAGS=--record``, eight cores), whose
+verdict for it was SIGNOFF PASS. The verdict lines are in
+``runs/r11/eru_eco_b_verdicts.txt``, the worst path of each mode, corner and
+check in ``runs/r11/eru_eco_b_worst_paths.txt``.
 
 What was run
 ------------
 
-- Every check of the sign-off command: 30 passed, nothing to judge: antenna, levels, faults, record. The ``frozen`` check held ports, pins, pin order, outline, placement and clock tree to the base's routed DEF, with the ECO's cells listed as exceptions.
-- Equivalence of the final netlist with the patched RTL (``make equivalence-eco_b``): proved.
-- The own checks (``make check-eco_b``): the instance count, the scan shift simulation through all 40 chains and the four-state reset check passed; the floorplan check failed on the base's starting utilization alone.
+- Every check of the sign-off command: 30 passed, nothing to judge: antenna,
+  levels, faults, and record, which wrote the revision's row of
+  ``runs/signoff.csv``. The ``frozen`` check held ports, pins, pin order,
+  outline, placement and clock tree to the base's routed DEF, with the ECO's
+  removed cells and the flops it hung on clock leaves listed as exceptions, and
+  found no change.
+- The own checks in the same run (``make check-eco_b``): the instance count,
+  the scan shift simulation through all 40 chains, the four-state reset check
+  and the floorplan check passed.
+- After the run, on the same build: equivalence of the final netlist with the
+  patched RTL (``make equivalence-eco_b``), proved in 19 s, and the timing
+  models against the flat timing (``make check-models-eru_eco_b``).
 
 Figures
 -------
@@ -32,31 +47,34 @@ Figures
      - value
      - limit
    * - instances added, moved, resized, removed
-     - 369, 0, 0, 7
+     - 322, 0, 0, 9
      - 500 added or moved
    * - setup slack, ``func``, SS / TT / FF
-     - +100.1 / +224.6 / +273.1 ps
+     - +115.4 / +211.6 / +261.5 ps
      - 0
    * - hold slack, ``func``, SS / TT / FF
-     - +26.6 / +11.7 / +0.6 ps
+     - +29.5 / +16.6 / +6.5 ps
      - 0
    * - setup and hold slack, ``shift``, worst corner
-     - +641.7 ps, +0.6 ps
+     - +667.3 ps, +6.5 ps
      - 0
+   * - port skew, ``clk_core`` / ``clk_ahb``, SS
+     - 18.2 / 8.5 ps
+     - 50 / 125 ps
    * - clock slew at registers, typical corner
-     - 24.8 ps
+     - 38.8 ps (``u_ahb.length_error``, a new flop)
      - 60 ps
    * - static IR drop, VDD / VSS
-     - 0.30% / 0.25%
+     - 0.34% / 0.32%
      - 2%
    * - power at the workload
-     - 131.9 mW
+     - 130.6 mW
      - 
    * - DRC, router violations, LVS
      - 0, 0, pass
      - 0
    * - synthesized cells, placed cells
-     - 58,504, 74,612
+     - 55,343, 70,873
      - 
    * - segment rate, lookup rate, first-segment latency
      - 99.9, 100, 20 cycles
@@ -68,27 +86,29 @@ Figures
      - 96.7%, 95.0%
      - 85%, 70%
 
-
 The new crossing, ``u_parser.length_toggle_xing`` into ``clk_ahb``, is listed in
 the revision's sign-off configuration as a synchroniser, and its path is bounded
 like the table handshake's in the revision's constraints patch. The 25 new flops
 hang on existing clock leaves of their domains, and the four on the AHB side
-joined chain 39, which now holds 510 of its 512 flops.
+joined chain 39, which now holds 510 flops. By the flow's extraction of the
+revision, the flag's paths at the slow corner have +945.4 ps from
+``ahb_hwdata[5]`` (the clearing write) and +840.3 ps to ``ahb_hrdata[5]``, and
+its hold from ``ahb_hresetn`` at the fast corner has +14.6 ps. The worst setup
+path into a new flop, into ``u_parser.length_hold[1]``, has +105.6 ps at the
+slow corner.
 
 What failed or went unchecked
 -----------------------------
 
-- The floorplan check fails on the starting utilization of 46.52%, which the ECO
-  takes from the base unchanged (open item ``starting_utilization``).
-- The record check compared nothing: the run wrote the revision's first row of
-  ``runs/signoff.csv``.
+- Nothing failed.
 - The directed length-flag tests run inside the bench's ``ahb`` and ``reset_ahb``
   runs, so that the revision keeps the sign-off bench's twelve runs. They fail on
   the base's RTL, which shows that they see the change. A set and a clear in the
   same cycle were reached by sweeping the clearing write over a frame's window,
   not by a directed cycle.
-- Hold at the fast corner passed with +0.6 ps, against +7.4 ps on the base.
-  The ECO stage's hold repair works to the flow's 5 ps margin on estimated
-  wires, and the revision has no fix stage after its incremental routing.
+- The new flop ``u_ahb.length_error`` has the block's largest clock slew
+  (38.8 ps, against 26.2 ps on the base) and the largest ``clk_ahb`` port skew
+  (8.5 ps), both within their limits: the ECO hangs it on an existing leaf and
+  builds no new tree.
 - As for the base, timing through the SRAMs rests on their typical-only views,
   and the SRAMs have no layout in the GDS.

@@ -109,3 +109,13 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0 (router)
      - 12,250
+   * - r11
+     - dbc6373 (release 1.0)
+     - empty build to GDS and hand-off views, whole sign-off and own checks of
+       the base and both ECO revisions (one make signoff, SIGNOFF PASS each)
+     - +116.9 (base), +115.0 (ECO a), +115.4 (ECO b)
+     - 0
+     - +6.9, +6.9, +6.5
+     - 0
+     - 0
+     - 12,250, 12,253, 12,286
