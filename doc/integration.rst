@@ -167,3 +167,10 @@ The two changes are made on the base independently, so no revision holds both.
 Each revision's specification is the interface specification with the
 revision's patch applied. Software written for the base runs unchanged on
 ``eru_eco_b``, whose flag sits in a bit that reads 0 on the base.
+
+Release 1.0 (run r11) signed off all three revisions from one build. Hold
+inside the block has 6.9 ps of margin at the fast corner on the base and on
+``eru_eco_a``, and 6.5 ps on ``eru_eco_b``. The timing models give each port's
+slack within 2 ps of the block's flat timing (``doc/handoff.rst``), but a top
+with its own clock tree can read hold a few picoseconds worse than the block
+alone, so the top's hold repair should allow for that at the block's ports.

@@ -10,52 +10,59 @@ maintenance.
 
 <img src="runs/layout.png" width="200" alt="routed block: datapath north, SRAM band south">
 
-*Final layout of the base (run r09): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner.*
+*Final layout of the base (run r11): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner.*
+
+## Release 1.0
+
+Release 1.0 is commit dbc6373. On it, one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder (run r11, `runs/r11_release.rst`) built the base and
+both ECO revisions to GDS with their hand-off views, and gave SIGNOFF PASS for
+each of the three with every own check passing (exit 0 after 2 h 48 min). All
+figures below come from that run, unless a row names another. Later commits
+change only documents, run records, and checks run after it on the same build.
 
 ## Targets and results
 
 Three revisions are built: the base `eru` and the two ECOs on its routed
 database, `eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
-length-mismatch flag). The figures come from the whole sign-off runs that
-`make signoff` makes, one for each revision, run one after another on builds
-from the sources of commit 9b77588, the base's from an empty build folder (run
-r09). Each revision's whole run passed every sign-off check (the base's
-`record` only once its stale open item was dropped).
+length-mismatch flag).
 
 | target | specification | `eru` | `eru_eco_a` | `eru_eco_b` |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | every check passed but `record` (stale open item, since dropped; rechecked) | SIGNOFF PASS | SIGNOFF PASS |
-| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +100.2 / +224.6 / +272.8 ps | +100.2 / +224.2 / +272.2 ps | +100.1 / +224.6 / +273.1 ps |
-| hold, `func`, SS / TT / FF | 8 ps uncertainty | +26.5 / +12.8 / +7.4 ps | +26.5 / +12.8 / +7.4 ps | +26.6 / +11.7 / +0.6 ps |
-| setup and hold, `shift` (10 ns), worst corner | met | +641.7 ps, +7.4 ps | +641.7 ps, +7.4 ps | +641.7 ps, +0.6 ps |
-| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 13.9 / 2.1 ps | 13.9 / 2.0 ps | 13.9 / 4.6 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps |
+| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps |
+| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps |
+| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps |
 | port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
-| clock slew at registers, typical | at most 60 ps | 24.8 ps | 24.8 ps | 24.8 ps |
-| static IR drop, VDD / VSS | within 2% per rail | 0.30% / 0.25% | 0.30% / 0.25% | 0.30% / 0.25% |
+| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps |
+| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% |
 | DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base |
 | die area | frozen outline, at most 78,552 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 |
-| cells | about 50,000 | 58,438 synthesized, 74,250 placed | 56,190 synthesized, 74,288 placed | 58,504 synthesized, 74,612 placed |
-| starting utilization, floorplan stage | 46% (45.5 to 46.5) | 46.52% (open) | same base | same base |
-| SLVT cells | at most 28% | 1.3% (final layout, own check) | 1.3% | 1.4% |
+| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed |
+| starting utilization, floorplan stage | 46% (45.5 to 46.5) | 46.41% | same base | same base |
+| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) |
 | segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 |
 | alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run |
-| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100 | 100 |
+| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 |
 | first-segment latency | at most 20 cycles | 20 | 20 | 20 |
 | coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% |
 | mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
-| power at the workload | | 131.8 mW (74.0 in SRAMs) | 131.8 mW | 131.9 mW |
-| ECO instances added or moved | at most 500 | | 61 (23 removed, none resized) | 369 (7 removed, none resized) |
-| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) |
+| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW |
+| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) |
+| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`, after r11 on its build) | proved (`make equivalence-eco_b`, after r11 on its build) |
+| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps |
 
 The size check scales the locked planned size of 100,000 cells, so it accepts up
 to 150,000 synthesized cells. Against the requirements' estimate of about 50,000
-the base has 58,438: 54,244 with the first spill-credit design at the shift span
-of 16 (run r01, the span in 16 to 32 nearest 50,000), and 4,194 more for the
-seventh output-queue entry of the second (run r06). Hold buffers are 6,975 of the
-base's cells (566 um2) after the chains were restitched by clock leaf (run r07).
-Run records are in `runs/` (table in `runs/README.rst`), closure notes for each
-revision in `doc/closure_*.rst`.
+the base has 55,257: 54,244 with the first spill-credit design at the shift span
+of 16 (run r01, the span in 16 to 32 nearest 50,000), 4,194 more for the
+seventh output-queue entry of the second (run r06), and 3,181 fewer after
+synthesis at high effort (run r10). Hold buffers are 6,019 of the base's cells
+(488 um2). The model comparison ran after run r11 on its build
+(`make check-models`, `doc/handoff.rst`). Run records are in `runs/` (table in
+`runs/README.rst`), closure notes for each revision in `doc/closure_*.rst`.
 
 ## Status
 
@@ -67,33 +74,34 @@ Closed:
   at 100.00 segments per 100 cycles (85.72 before), the mixed workload at 99.9,
   latency 20 (run r06). The bench checks the credit returns at the ports and,
   in the simulator targets, through a probe.
-- The base on the frozen outline: one whole sign-off from an empty build folder
-  passed every check but `record`, which failed only on its stale open item and
-  passed once that was dropped (runs r09, `doc/closure_eru.rst`). The own scan
-  shift simulation, four-state reset check and alternating case passed.
-- Hold repair cost: scan chains restitched by clock leaf after the tree (7,959
-  to 6,646 hold buffers at run r07), and a fix stage on the routed layout that
-  times hold and removal as sign-off does (run r09).
-- Both ECO stages by script on the routed base: 61 and 369 instances added,
-  none moved, final netlists proved equal to the patched RTL, scan shift and
-  four-state reset checks passing (runs r08, r09).
+- Starting utilization: 46.41% at the floorplan stage, within 46% +- 0.5, after
+  synthesis at high effort took 87 um2 off the 46.52% of run r09 (run r10).
+  `signoff/pending` is empty.
+- Hold repair cost: scan chains restitched by clock leaf after the tree (run
+  r07), and a fix stage on the routed layout that times hold and removal as
+  sign-off does, now run on each ECO revision's layout too (runs r09, r10).
+- Both ECO stages by script on the routed base, within the 500-instance budget,
+  final netlists proved equal to the patched RTL, scan shift, four-state reset
+  and floorplan checks passing.
 - Hand-off views for the three revisions (`make handoff`, `doc/handoff.rst`),
-  and the integration notes (`doc/integration.rst`).
+  with the timing models compared port by port with flat timing, and the
+  integration notes (`doc/integration.rst`).
+- Release 1.0: one `make signoff` from an empty build on dbc6373, SIGNOFF PASS
+  and own checks passing for all three revisions (run r11).
 
 Open:
 
-- Starting utilization at the floorplan stage is 46.52% against 46% within half
-  a point, after the seventh output-queue entry (`signoff/pending`,
-  `starting_utilization`). The floorplan check, and so `make signoff`, fails on
-  it for every revision.
-- Release 1.0 is not named. Both ECO revisions passed their whole sign-off
-  (SIGNOFF PASS, `doc/closure_eru_eco_a.rst`, `doc/closure_eru_eco_b.rst`), but
-  the figures come from three runs, one for each revision, not from one
-  `make signoff` from an empty build on a release commit, and `make signoff`
-  fails on the open item above.
-- Not checked: pin access to the abstract's pins from a top (most pin shapes lie
-  under an obstruction of their own layer), the Liberty models against flat
-  timing in a top, and the SRAMs, which have typical views only and no layout.
+- Not checked: pin access to the abstract's pins from a top (1,245 of 1,248
+  pin shapes lie under an obstruction of their own layer), timing of the block
+  inside a top with its own clock tree (the models match the block's own
+  timing), and the SRAMs, which have typical views only and no layout. Both
+  SPEF corners rest on the kit's one set of extraction rules.
+- Hold at the fast corner has 6.5 to 6.9 ps of margin; flat timing inside a top
+  can read a few picoseconds worse than the block alone.
+- The route stage's hold repair still pads input ports (1,920 of the 6,019
+  hold buffers).
+- Release 1.0's `make signoff` ran the ECO equivalence and the model comparison
+  by hand after the run; `make signoff` now runs both.
 
 ## Building
 
@@ -112,9 +120,12 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make signoff` builds the base and both ECO revisions to GDS with their
   hand-off views, and runs the whole sign-off and the own checks on each
   (`make signoff-eru`, `signoff-eco_a`, `signoff-eco_b` for one revision).
-  `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It fails while the open
-  item below stands.
+  `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
+  revision's equivalence and every revision's model comparison.
 - `make check-alternating` runs the alternating 72/64-byte case.
+- `make check-models` compares each revision's timing models with its flat
+  timing, port by port, and `make check-models-test` shows it rejecting the
+  slow model in place of the fast one.
 - `make handoff` builds the hand-off views of the base and both ECO revisions
   (`make handoff-eru` for the base alone), and `make views-eru` copies the
   abstract and pin order into `views/eru/`. `make check-abstract-test` shows
