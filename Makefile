@@ -18,20 +18,23 @@ CONFIG := signoff/eru.toml
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-# CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN
+# CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN,
+# ROUTING TRIAL OF THE COMMITTED ABSTRACT
 test: signoff-function
 	$(MAKE) place
 	$(MAKE) equivalence equivalence-test
 	$(MAKE) early
 	$(MAKE) check-floorplan-test hold-report-test eco-count-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
+	$(MAKE) check-trial-test
 
 # FULL SIGN-OFF
 # The base and each ECO revision are built to GDS with their hand-off views, and
 # each gets the whole sign-off and the own checks: for an ECO revision also the
 # equivalence of its final netlist with its patched RTL, and for every revision
 # the timing models against flat timing (both added after release 1.0, whose
-# run had them run by hand on the same build). Every check runs even when an
+# run had them run by hand on the same build), and the routing trial of its
+# abstract at a top (added for release 1.0.1). Every check runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -53,6 +56,7 @@ signoff-eru: final handoff-eru
 	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
 	$(MAKE) hold-report || failed="$$failed hold-report"; \
 	$(MAKE) check-models-eru check-models-test || failed="$$failed check-models"; \
+	$(MAKE) check-trial-eru check-trial-test || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru failed:$$failed"; exit 1; fi
 
 $(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
@@ -61,6 +65,7 @@ $(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
 	$(MAKE) check-$* || failed="$$failed own checks"; \
 	$(MAKE) equivalence-$* || failed="$$failed equivalence"; \
 	$(MAKE) check-models-eru_$* || failed="$$failed check-models"; \
+	$(MAKE) check-trial-eru_$* || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
 # OWN CHECKS

@@ -139,3 +139,52 @@ check-models-test: $(HANDOFF_DIR)/eru/compare/checked
 	fi
 	@head -3 $(HANDOFF_DIR)/eru/compare/case_slow_model.txt
 	@echo "check-models-test: the slow model in place of the fast one was rejected"
+
+# ROUTING TRIAL AT A TOP
+# Each revision's abstract is placed in the smallest top that reaches every
+# signal pin, and the top's nets are routed on M2 to M7
+# (flow/handoff_trial.tcl). The trial fails when a block pin has no access
+# point, a net stays open or the router leaves a violation.
+TRIAL_SCRIPTS := flow/handoff_trial.tcl tools/pin_access.tcl $(HANDOFF_SCRIPTS)
+TRIAL_DIR := build/trial
+
+.PHONY: check-trial $(REVISIONS:%=check-trial-%) check-trial-test
+check-trial: $(REVISIONS:%=check-trial-%)
+
+# $(1) is the abstract, $(2) the trial's folder.
+define run_trial
+	@rm -rf $(2) && mkdir -p $(2)
+	@ERU_LEF=$(1) ERU_TRIAL=$(2) $(PNR) flow/handoff_trial.tcl > $(2)/trial.log 2>&1; \
+	  status=$$?; grep -E '^(Trial|  no access|  open|FAIL)' $(2)/trial.log | head -40; exit $$status
+endef
+
+define trial_revision
+check-trial-$(1): $(HANDOFF_DIR)/$(1)/trial/checked
+
+$(HANDOFF_DIR)/$(1)/trial/checked: $(HANDOFF_DIR)/$(1)/$(1).lef $(TRIAL_SCRIPTS)
+	$$(call run_trial,$(HANDOFF_DIR)/$(1)/$(1).lef,$$(@D))
+	touch $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call trial_revision,$(revision))))
+
+# The committed base abstract must pass the trial, and each damaged copy
+# (tests/cases/trial_*.sed) must fail it for the reason that its '# expect:'
+# line gives.
+check-trial-test:
+	$(call run_trial,views/eru/eru.lef,$(TRIAL_DIR)/committed)
+	@for case in tests/cases/trial_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  mkdir -p $(TRIAL_DIR)/$$name; \
+	  sed -f $$case views/eru/eru.lef > $(TRIAL_DIR)/$$name/eru.lef; \
+	  if cmp -s views/eru/eru.lef $(TRIAL_DIR)/$$name/eru.lef; then echo "$$case: changed nothing"; exit 1; fi; \
+	  if ERU_LEF=$(TRIAL_DIR)/$$name/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name \
+	      $(PNR) flow/handoff_trial.tcl > $(TRIAL_DIR)/$$name/trial.log 2>&1; then \
+	    echo "$$case: routed cleanly, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(TRIAL_DIR)/$$name/trial.log; then \
+	    tail -20 $(TRIAL_DIR)/$$name/trial.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
