@@ -81,8 +81,10 @@ layout for the fakeram macros, so the top's GDS merge must supply them.
 Abstract
 --------
 
-The abstract is ``write_abstract_lef`` at its default setting, which grows each
-layer's shapes and merges them into obstructions. It contains:
+The abstract is ``write_abstract_lef`` at its default setting, which grows
+each layer's shapes and merges them into obstructions, with a window cut
+around every signal pin afterwards (``flow/handoff_abstract.tcl``). It
+contains:
 
 - the macro size, equal to the die, with the origin at its southwest corner
 - 1,248 signal pins, on M4 along the west and east edges and on M5 along the
@@ -90,6 +92,59 @@ layer's shapes and merges them into obstructions. It contains:
 - ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) as the M7 straps of the
   grid
 - obstructions on M1 to M7 and on the threshold-voltage implant layers
+
+What the obstructions of the base abstract cover, in rectangles and in area
+(the die is 78,550 um2; the ECO revisions differ by a few rectangles inside
+the block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rectangles
+     - area (um2)
+     - what they stand for
+   * - M1
+     - 13
+     - 75,008
+     - the cells' pins, the grid's M1 rails and the SRAMs' obstructions: all
+       of the core but the keep-out
+   * - M2
+     - 276
+     - 75,491
+     - the grid's M2 rails, the block's wires and the SRAMs, merged over the
+       whole core
+   * - M3
+     - 14,055
+     - 59,658
+     - the block's wires and the SRAMs' obstructions
+   * - M4
+     - 10,518
+     - 55,924
+     - the block's wires, the SRAMs' pins and obstructions
+   * - M5
+     - 5,963
+     - 41,643
+     - the block's wires and the grid's M5 straps, also over the SRAMs
+   * - M6
+     - 4,470
+     - 35,904
+     - the block's wires and the grid's M6 straps
+   * - M7
+     - 2,197
+     - 28,125
+     - the block's wires; the M7 straps are the supply pins
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - 25,281
+     - 50,208
+     - the cells' implants, as the writer copies them; no router reads them,
+       and they show a top where the block's implants lie
+
+Every layer that carries the block's metal is obstructed where the block has
+metal, grown and merged, so that a top's router may cross the block only in
+the gaps between the obstructions, where the block has none. The grid and the
+SRAMs stay obstructed. The top can route over the block on M8 and M9, which
+the block does not use.
 
 The process monitor's keep-out is the 25 x 25 um northeast corner, from
 (173.72, 370.28) to (198.72, 395.28) um. In the layout it has no rows, cells,
@@ -101,11 +156,66 @@ obstructed, and the M7 supply pins stop below it. The abstract's second line
 gives the keep-out's box. The macro is still a rectangle in LEF, so the top's
 placer must allow the monitor to overlap it.
 
+Pin windows
+~~~~~~~~~~~
+
+The writer's merged obstructions include the wires of the pins' own nets, so
+in the release 1.0 abstracts 1,245 of the 1,248 signal pins lay under an
+obstruction of their own layer, which a top's router takes for another net's
+metal (run r12). Each signal pin therefore gets a window on its layer: the pin
+grown by 0.072 um on every side, which on M4 and M5 is the spacing that the
+technology LEF's spacing table asks between a minimum-width wire and a wide
+shape (the merged obstructions are wide), and which also covers the layers'
+end-of-line spacing and keep-out. The obstructions of the pin's layer are cut
+out of the window, so every pin can be reached from its edge on its own
+layer. The stage fails if metal of another net, the grid or a cell lies in a
+window, since the abstract would then hide it; in all three revisions the
+windows hold only the pins' own wires (3,563 shapes). The other layers stay
+obstructed over the pins. The abstract's third line names the windows.
+
+The cuts split 115 rectangles into 1,415 and take 16 um2 off M4 and 2 um2 off
+M5. The base abstract is 2,860,127 bytes and 72,840 lines (release 1.0:
+2,807,264 bytes); the implant layers are about a third of its rectangles.
+
+Checks
+~~~~~~
+
 Every build reads the abstract back with the technology and cell LEFs and the
 netlist, and fails unless its pins and the netlist's ports agree in name and
 direction, both supplies are present, and no pin or M1 to M4 obstruction
 enters the keep-out. ``make check-abstract-test`` shows that check reject four
 damaged copies of the base abstract (``tests/cases/abstract_*.sed``).
+
+Routing trial
+-------------
+
+``make check-trial`` routes each revision's abstract in the smallest top that
+reaches every signal pin (``flow/handoff_trial.tcl``): a die 8.64 um larger
+than the block on every side (a multiple of every track pitch of M2 to M7 and
+of the row height, so the block's pins stay on the top's tracks), the abstract
+as a fixed macro, one top pin on the die's edge facing each signal pin, on the
+pin's layer and in line with it, and a net from each. The supplies are left
+out. Global and detailed routing run on M2 to M7. The trial fails when:
+
+- the router's pin access search finds no access point on a block pin or a top
+  pin;
+- an obstruction of a block pin's layer overlaps or touches the pin or lies
+  within the layer's minimum spacing of it into the block. The router alone
+  found an access point on a pin buried in such an obstruction, and another
+  router may not;
+- a net's wires, block pin and top pin do not form one piece;
+- the router's violation report holds any violation, or a routing step stops.
+
+It prints the pin count, the pins without access point and the count of
+routed nets. ``make signoff`` runs it for every revision, and ``make test``
+runs ``make check-trial-test``: the committed base abstract must pass, and
+two damaged copies must fail (``tests/cases/trial_*.sed``: a pin buried in an
+obstruction of its layer, and a pin moved above the routing layers).
+
+The release 1.0 abstracts failed it: one pin without an access point, 1,245
+pins under an obstruction of their layer, and 14 violations at block pins.
+The renewed abstracts of all three revisions passed: 1,248 pins with access,
+1,248 nets routed, no violation (run r12, on the layouts of run r11).
 
 Pin order
 ---------
@@ -208,10 +318,9 @@ Six ports have no timed path on either side and are not compared:
 Not checked
 -----------
 
-- Pin access from a top has not been tried. In the base abstract, 1,245 of the
-  1,248 signal pin shapes lie under a merged obstruction of their own layer.
-  OpenROAD's ``write_abstract_lef`` on the DEF of the same layout gave exactly
-  the same pins and obstructions.
+- The routing trial reaches each pin straight from the facing edge. Access at
+  an angle, or by a via from the layer above or below, is not tried: the
+  layers next to a pin's stay obstructed over it.
 - The models are compared with the block's flat timing alone, not inside a top
   with its own clock tree, and the recovery and removal arcs of ``rst_core_n``
   are not compared.

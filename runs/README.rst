@@ -119,3 +119,13 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0
      - 12,250, 12,253, 12,286
+   * - r12
+     - dbc6373 (layouts), f2a7df0 (abstracts)
+     - routing trial of each revision's abstract at a top: release 1.0's fail
+       (1 pin without access, 14 violations), the renewed ones pass
+     - 
+     - 
+     - 
+     - 0 (trial)
+     - 14 (1.0 abstracts), 0 (renewed)
+     - 
