@@ -18,6 +18,11 @@ location of every pin, and the top should route to the pins in that order to
 avoid crossings between neighbouring blocks.
 
 The block routes signals on M2 to M7. The top may cross it on M8 and M9 only.
+Each pin is reached from outside the die, straight from its edge on its own
+layer: the abstract leaves the pin's layer free of obstructions within 0.072
+um of the pin, and keeps the layers above and below it obstructed. A trial top
+routed all 1,248 signal pins that way with no violation (routing trial, run
+r12; hand-off notes, section Routing trial).
 
 Keep-out for the process monitor
 --------------------------------
