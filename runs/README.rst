@@ -129,3 +129,14 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (trial)
      - 14 (1.0 abstracts), 0 (renewed)
      - 
+   * - r13
+     - f2a7df0 (release 1.0.1)
+     - empty build to GDS and hand-off views, whole sign-off and own checks of
+       the three revisions with the routing trial (one make signoff, SIGNOFF
+       PASS each; layouts as r11's)
+     - +116.9 (base), +115.0 (ECO a), +115.4 (ECO b)
+     - 0
+     - +6.9, +6.9, +6.5
+     - 0 (trial: 0)
+     - 0 (trial: 0)
+     - 12,250, 12,253, 12,286
