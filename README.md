@@ -10,16 +10,26 @@ maintenance.
 
 <img src="runs/layout.png" width="200" alt="routed block: datapath north, SRAM band south">
 
-*Final layout of the base (run r11): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner.*
+*Final layout of the base (run r11; run r13 gave the same layout): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner.*
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit dbc6373. On it, one `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder (run r11, `runs/r11_release.rst`) built the base and
-both ECO revisions to GDS with their hand-off views, and gave SIGNOFF PASS for
-each of the three with every own check passing (exit 0 after 2 h 48 min). All
-figures below come from that run, unless a row names another. Later commits
-change only documents, run records, and checks run after it on the same build.
+Release 1.0.1 is commit f2a7df0. It renews the abstracts of the three
+revisions, so that a top can route to every signal pin, and adds a routing
+trial of each abstract at a top (`make check-trial`, `doc/handoff.rst`). The
+layout, the RTL and the constraints are those of release 1.0. On it, one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
+clone (run r13, `runs/r13_release.rst`) built the base and both ECO revisions
+to GDS with their hand-off views, and gave SIGNOFF PASS for each of the three
+with every own check passing, the routing trial, the ECO equivalence and the
+model comparison included (exit 0 after 2 h 30 min). All figures below come
+from that run, unless a row names another. Later commits change only
+documents and run records.
+
+Release 1.0 was commit dbc6373 (run r11, `runs/r11_release.rst`). Its layouts
+are the same byte for byte; its abstracts left 1,245 of 1,248 signal pins
+under an obstruction of their own layer and failed the routing trial (run r12,
+`runs/r12_routing_trial.rst`).
 
 ## Targets and results
 
@@ -30,7 +40,7 @@ length-mismatch flag).
 | target | specification | `eru` | `eru_eco_a` | `eru_eco_b` |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps |
+| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +211.9 / +261.9 ps | +115.4 / +211.6 / +261.5 ps |
 | hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps |
 | setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps |
 | port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps |
@@ -51,8 +61,9 @@ length-mismatch flag).
 | mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
 | power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW |
 | ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) |
-| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`, after r11 on its build) | proved (`make equivalence-eco_b`, after r11 on its build) |
+| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) |
 | timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps |
+| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same |
 
 The size check scales the locked planned size of 100,000 cells, so it accepts up
 to 150,000 synthesized cells. Against the requirements' estimate of about 50,000
@@ -60,8 +71,8 @@ the base has 55,257: 54,244 with the first spill-credit design at the shift span
 of 16 (run r01, the span in 16 to 32 nearest 50,000), 4,194 more for the
 seventh output-queue entry of the second (run r06), and 3,181 fewer after
 synthesis at high effort (run r10). Hold buffers are 6,019 of the base's cells
-(488 um2). The model comparison ran after run r11 on its build
-(`make check-models`, `doc/handoff.rst`). Run records are in `runs/` (table in
+(488 um2). The model comparison and the routing trial are described in
+`doc/handoff.rst`. Run records are in `runs/` (table in
 `runs/README.rst`), closure notes for each revision in `doc/closure_*.rst`.
 
 ## Status
@@ -88,20 +99,28 @@ Closed:
   integration notes (`doc/integration.rst`).
 - Release 1.0: one `make signoff` from an empty build on dbc6373, SIGNOFF PASS
   and own checks passing for all three revisions (run r11).
+- Abstracts that a top can route to: a window around every signal pin keeps
+  its layer free of obstructions within 0.072 um, and the routing trial at a
+  top reaches all 1,248 pins of each revision with no violation (runs r12,
+  r13). Release 1.0's abstracts failed it.
+- Release 1.0.1: one `make signoff` from an empty build on f2a7df0, SIGNOFF
+  PASS and every own check passing for all three revisions, the routing
+  trial, ECO equivalence and model comparison included (run r13).
 
 Open:
 
-- Not checked: pin access to the abstract's pins from a top (1,245 of 1,248
-  pin shapes lie under an obstruction of their own layer), timing of the block
-  inside a top with its own clock tree (the models match the block's own
-  timing), and the SRAMs, which have typical views only and no layout. Both
-  SPEF corners rest on the kit's one set of extraction rules.
+- Not checked: timing of the block inside a top with its own clock tree (the
+  models match the block's own timing), pin access other than straight from
+  the pin's edge on its own layer (the routing trial's way in), and the SRAMs,
+  which have typical views only and no layout. Both SPEF corners rest on the
+  kit's one set of extraction rules.
 - Hold at the fast corner has 6.5 to 6.9 ps of margin; flat timing inside a top
   can read a few picoseconds worse than the block alone.
 - The route stage's hold repair still pads input ports (1,920 of the 6,019
   hold buffers).
-- Release 1.0's `make signoff` ran the ECO equivalence and the model comparison
-  by hand after the run; `make signoff` now runs both.
+- The routing trial shows an open net only where routing stops altogether (its
+  damaged copy with a pin above the routing layers); a single open net among
+  routed ones has not been produced as a test case.
 
 ## Building
 
@@ -112,8 +131,9 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make test` is the test command that CI runs: sign-off's lock, design, bench,
   coverage and mutant checks, synthesis, floorplan and placement, equivalence of
   the placed netlist with the RTL, the early sign-off on the placed DEF, and the
-  floorplan check, the scan shift simulation, the four-state reset check and
-  the testbench's credit monitor, each with its bad-input cases. The credit
+  floorplan check, the scan shift simulation, the four-state reset check,
+  the testbench's credit monitor and the routing trial of the committed
+  abstract, each with its bad-input cases. The credit
   monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
@@ -121,7 +141,8 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   hand-off views, and runs the whole sign-off and the own checks on each
   (`make signoff-eru`, `signoff-eco_a`, `signoff-eco_b` for one revision).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
-  revision's equivalence and every revision's model comparison.
+  revision's equivalence, and every revision's model comparison and routing
+  trial.
 - `make check-alternating` runs the alternating 72/64-byte case.
 - `make check-models` compares each revision's timing models with its flat
   timing, port by port, and `make check-models-test` shows it rejecting the
@@ -130,6 +151,9 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   (`make handoff-eru` for the base alone), and `make views-eru` copies the
   abstract and pin order into `views/eru/`. `make check-abstract-test` shows
   the abstract's check rejecting damaged copies.
+- `make check-trial` routes each revision's abstract in a trial top, and
+  `make check-trial-test` shows the trial passing the committed base abstract
+  and failing two damaged copies.
 - `make eco_a` builds ECO revision a from the routed base: the patched sources
   in `build/eco_a/src`, their synthesis, and the changed layout with its GDS
   and picture in `build/eco_a/flow`. `make equivalence-eco_a` proves its final
