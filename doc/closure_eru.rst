@@ -12,6 +12,22 @@ those of the two ECO revisions. The verdict lines are in
 ``runs/r11/eru_verdicts.txt``, the worst path of each mode, corner and check in
 ``runs/r11/eru_worst_paths.txt``.
 
+Release 1.0.1
+-------------
+
+Release run r13 (``runs/r13_release.rst``) built the base again from an empty
+build folder, in a fresh clone, on release commit f2a7df0, which renews the
+abstracts and adds the routing trial. The routed layout is byte for byte that
+of run r11, and the sign-off gave SIGNOFF PASS with the same figures (table
+below). In the same run, after the sign-off: the floorplan check, the scan
+shift simulation, the four-state reset check, the alternating traffic, the
+hold-buffer count, the model comparison (largest difference 1.2 ps slow, 0.6
+ps fast; the slow model in place of the fast one rejected at 442.2 ps), and
+the routing trial of the renewed abstract (1,248 pins with an access point,
+1,248 of 1,248 nets routed, no violation) with its two damaged copies
+rejected, all passing. The verdict lines and worst paths of that run are in
+``runs/r13/eru_verdicts.txt`` and ``runs/r13/eru_worst_paths.txt``.
+
 What was run
 ------------
 

@@ -18,6 +18,21 @@ SIGNOFF_FLAGS=--record``, eight cores), whose verdict for it was SIGNOFF PASS.
 The verdict lines are in ``runs/r11/eru_eco_a_verdicts.txt``, the worst path
 of each mode, corner and check in ``runs/r11/eru_eco_a_worst_paths.txt``.
 
+Release 1.0.1
+-------------
+
+Release run r13 (``runs/r13_release.rst``) built this revision again from an
+empty build folder, after the base, on release commit f2a7df0. The routed
+layout is byte for byte that of run r11, and the sign-off gave SIGNOFF PASS
+with the same figures, but for the typical-corner setup slack, 211.95 ps,
+printed +211.9 ps in r13 and +212.0 ps in r11. In the same run: the own
+checks (57 instances added or moved), the equivalence of the final netlist
+with the patched RTL (proved), the model comparison (1.2 ps slow, 0.6 ps fast)
+and the routing trial of the renewed abstract (1,248 pins with an access
+point, 1,248 of 1,248 nets routed, no violation), all passing. The verdict
+lines and worst paths of that run are in ``runs/r13/eru_eco_a_verdicts.txt``
+and ``runs/r13/eru_eco_a_worst_paths.txt``.
+
 What was run
 ------------
 
