@@ -215,7 +215,8 @@ obstruction of its layer, and a pin moved above the routing layers).
 The release 1.0 abstracts failed it: one pin without an access point, 1,245
 pins under an obstruction of their layer, and 14 violations at block pins.
 The renewed abstracts of all three revisions passed: 1,248 pins with access,
-1,248 nets routed, no violation (run r12, on the layouts of run r11).
+1,248 nets routed, no violation (run r12, on the layouts of run r11, and
+again within ``make signoff`` in release run r13).
 
 Pin order
 ---------
@@ -304,7 +305,8 @@ port with a slack on one side only fails.
 On the views of release run r11 (after that run, on its build), every
 revision passed: 2,480 port slacks for each revision and corner, the largest
 difference 1.3 ps at the slow corner (``eru_eco_b``, ``ahb_hrdata[5]`` setup)
-and 0.6 ps at the fast one.
+and 0.6 ps at the fast one. Release run r13 ran it within ``make signoff``
+with the same largest differences.
 
 ``make check-models-test`` puts the slow model in place of the fast one, as a
 session with both corners loaded would write it, and the comparison must fail.
