@@ -105,12 +105,15 @@ check-floorplan: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $^
 
 # The check must reject every case for the reason that the case's '# expect:'
-# line gives. Its verdict on the design itself is check-floorplan.
+# line gives. A case for a derivative names its settings file on a '# settings:'
+# line. Its verdict on the design itself is check-floorplan.
 check-floorplan-test:
 	@mkdir -p $(FLOW_DIR)
 	@for case in tests/cases/floorplan_*.def; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if $(PYTHON) scripts/check_floorplan.py $$case > $(FLOW_DIR)/case.log 2>&1; then \
+	  level=$$(sed -n 's/^# settings: //p' $$case); \
+	  settings=$${level:+--settings flow/settings.tcl --settings $$level}; \
+	  if $(PYTHON) scripts/check_floorplan.py $$settings $$case > $(FLOW_DIR)/case.log 2>&1; then \
 	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
 	  fi; \
 	  if ! grep -qF "FAIL $$expect" $(FLOW_DIR)/case.log; then \

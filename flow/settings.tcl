@@ -42,6 +42,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*}
 set core_width 196.56
 set core_height 393.12
 set core_margin 1.08
+# The locked die-area goal, and the aspect range of the base and its derivatives
+set max_die_area 78552
+set min_aspect 1.8
+set max_aspect 2.2
 set site asap7sc7p5t
 # Starting utilization is read at the floorplan stage and held to the
 # specification's 46% within half a point.

@@ -16,14 +16,16 @@ class CheckError(Exception):
 
 # SETTINGS
 
-def read_settings(path):
-    text = open(path).read()
-    values = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}\n]*\}|\S+)", text, re.M):
-        values[match.group(1)] = match.group(2).strip("{}")
+def read_settings(paths):
+    """Later files override earlier ones, as when a derivative's settings are sourced last."""
+    values, lefs = {}, []
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set (\w+) (\{[^}\n]*\}|\S+)", text, re.M):
+            values[match.group(1)] = match.group(2).strip("{}")
+        lefs += re.findall(r"\$kit/lef/(\S+\.lef)", text)
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
-    values["lef_files"] = [os.path.join(kit, "lef", name)
-                           for name in re.findall(r"\$kit/lef/(\S+\.lef)", text)]
+    values["lef_files"] = [os.path.join(kit, "lef", name) for name in lefs]
     if not values["lef_files"]:
         raise CheckError("settings name no LEF files")
     return values
@@ -194,6 +196,27 @@ def component_box(component, masters, dbu):
         width, height = height, width
     x, y = component["at"]
     return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def check_outline(design, settings, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    margin = number(settings, "core_margin")
+    core_width, core_height = number(settings, "core_width"), number(settings, "core_height")
+    if abs(width - core_width - 2 * margin) > 1 / dbu or abs(height - core_height - 2 * margin) > 1 / dbu:
+        failures.append(("outline", f"die {width:.3f} x {height:.3f} um is not the core of "
+                                    f"{core_width:g} x {core_height:g} um with its {margin:g} um margin"))
+    area = width * height
+    limit = number(settings, "max_die_area")
+    aspect = height / width
+    low, high = number(settings, "min_aspect"), number(settings, "max_aspect")
+    print(f"outline {width:.3f} x {height:.3f} um, {area:.0f} um2 (at most {limit:g}), "
+          f"aspect {aspect:.3f} ({low:g} to {high:g})")
+    if area > limit:
+        failures.append(("outline", f"die area {area:.0f} um2 is over {limit:g} um2"))
+    if not low <= aspect <= high:
+        failures.append(("outline", f"aspect {aspect:.3f} is outside {low:g} to {high:g}"))
 
 
 def check_utilization(design, settings, masters, keepout, failures):
@@ -428,13 +451,14 @@ def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed DEF and the flow settings to the floorplan and scan targets. "
                     "Each failure prints as 'FAIL check: reason', and any failure exits with 1.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings file, repeated for a derivative (default flow/settings.tcl)")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
     failures = []
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings or ["flow/settings.tcl"])
         masters, directions, via_layers, sites = read_lefs(settings["lef_files"])
         design = read_def(arguments.def_file)
         dbu = design["dbu"]
@@ -443,6 +467,7 @@ def main():
         keepout = (die[2] - size, die[3] - size, die[2], die[3])
         # Starting utilization is defined after the floorplan, before repair and fill.
         start = read_def(arguments.floorplan) if arguments.floorplan else design
+        check_outline(design, settings, failures)
         check_utilization(start, settings, masters, keepout, failures)
         check_keepout(design, masters, sites, keepout, via_layers, failures)
         check_pin_sides(design, failures)
