@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/compact.mk
 include tools/equiv.mk
 include tools/sim.mk
 include eco/eco.mk

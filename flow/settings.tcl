@@ -146,3 +146,10 @@ set clock_routing_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.2 M4 0.2 M5 0.25 M6 0.1 M7 0.25}
 set route_threads 8
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# DERIVATIVE LEVELS
+# A derivative with its own outline names its settings file in ERU_SETTINGS.
+# That file sets only what depends on the outline, and its own build folder.
+if {[info exists ::env(ERU_SETTINGS)] && $::env(ERU_SETTINGS) ne ""} {
+  source $::env(ERU_SETTINGS)
+}

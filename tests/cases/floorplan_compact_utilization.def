@@ -1,0 +1,12 @@
+# expect: utilization: 0.00% is outside 54.75 +- 0.5%
+# settings: flow/settings_eru_compact.tcl
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eru ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 192564 346680 ) ;
+COMPONENTS 1 ;
+    - u_only INVx1_ASAP7_75t_R + PLACED ( 100000 200000 ) N ;
+END COMPONENTS
+END DESIGN
