@@ -170,7 +170,8 @@ $(foreach revision,$(REVISIONS),$(eval $(call trial_revision,$(revision))))
 
 # The committed base abstract must pass the trial, and each damaged copy
 # (tests/cases/trial_*.sed) must fail it for the reason that its '# expect:'
-# line gives.
+# line gives. Each routed trial with one net damaged (tests/cases/trial_*.cut)
+# must fail for that net alone.
 check-trial-test:
 	$(call run_trial,views/eru/eru.lef,$(TRIAL_DIR)/committed)
 	@for case in tests/cases/trial_*.sed; do \
@@ -185,6 +186,21 @@ check-trial-test:
 	  fi; \
 	  if ! grep -qF "FAIL $$expect" $(TRIAL_DIR)/$$name/trial.log; then \
 	    tail -20 $(TRIAL_DIR)/$$name/trial.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+	@for case in tests/cases/trial_*.cut; do \
+	  name=$$(basename $$case .cut); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  cut=$$(grep -v '^#' $$case); \
+	  mkdir -p $(TRIAL_DIR)/$$name; \
+	  if ERU_LEF=views/eru/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name ERU_TRIAL_CUT="$$cut" \
+	      $(PNR) flow/handoff_trial.tcl > $(TRIAL_DIR)/$$name/trial.log 2>&1; then \
+	    echo "$$case: passed, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(TRIAL_DIR)/$$name/trial.log \
+	      || [ "$$(grep -c '^FAIL ' $(TRIAL_DIR)/$$name/trial.log)" != 1 ]; then \
+	    tail -20 $(TRIAL_DIR)/$$name/trial.log; echo "$$case: failed without '$$expect' alone"; exit 1; \
 	  fi; \
 	  echo "$$case: rejected ($$expect)"; \
 	done

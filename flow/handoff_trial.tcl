@@ -205,6 +205,42 @@ if {[catch {global_route -verbose} error]} {
   puts "Trial: $total violations, $at_block of them naming the block"
 }
 
+# DAMAGED NETS
+# The check's own test names a routed net in ERU_TRIAL_CUT, with "wire" to
+# remove its wire, or "pin" to move its top pin one micron along the die edge,
+# away from the wire that reaches it.
+if {[info exists ::env(ERU_TRIAL_CUT)] && $::env(ERU_TRIAL_CUT) ne ""} {
+  lassign $::env(ERU_TRIAL_CUT) cut cut_net
+  set net [$block findNet $cut_net]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    flow_fail "no routed net $cut_net to damage"
+  }
+  switch $cut {
+    wire {
+      odb::dbWire_destroy [$net getWire]
+    }
+    pin {
+      set bterm [$block findBTerm $cut_net]
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      set layer [$box getTechLayer]
+      set step [expr {$dbu * ([$box xMin] == 0 || [$box xMax] == $die_x ? 1 : 0)}]
+      set moved [list [expr {[$box xMin] + $dbu - $step}] [expr {[$box yMin] + $step}] \
+        [expr {[$box xMax] + $dbu - $step}] [expr {[$box yMax] + $step}]]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$moved
+      $bpin setPlacementStatus FIRM
+      set shapes [lreplace [dict get $block_pins $cut_net] 1 1 [list [$layer getName] {*}$moved]]
+      dict set block_pins $cut_net $shapes
+    }
+    default {
+      flow_fail "ERU_TRIAL_CUT: unknown damage $cut"
+    }
+  }
+  puts "Trial: damaged net $cut_net ($cut)"
+}
+
 # OPEN NETS
 # A net is routed when its wires, the block pin and the top pin form one
 # piece: shapes on one layer join where they overlap or touch, and the boxes
