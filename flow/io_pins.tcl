@@ -90,6 +90,46 @@ place_row $scan_west $north_x0 [expr {$ahb_x0 - $pin_edge_gap}] $die_y1 $north_p
 place_row $ahb_group $ahb_x0 $ahb_x1 $die_y1 $north_pin_layer
 place_row $scan_east [expr {$ahb_x1 + $pin_edge_gap}] $north_x1 $die_y1 $north_pin_layer
 
+# SIDE PIN GUARDS
+# Near the edge, M4 is blocked except along each side pin's own track, so that
+# no other net's wire comes within the abstract's window of a pin, where a
+# top's wire to the pin must pass. The guards take the spacing of a
+# minimum-width wire, since the router holds a plain obstruction to the wide
+# spacing (0.072 um) and then finds every pin too close to its guards.
+if {$side_pin_guard > 0} {
+  set guard_layer [[ord::get_db_tech] findLayer $side_pin_layer]
+  set guard [expr {round($side_pin_guard * $dbu)}]
+  lassign [[$block findTrackGrid $guard_layer] getGridY] track_origin track_next
+  set clear [expr {$track_next - $track_origin - [$guard_layer getWidth]}]
+  set guards 0
+  foreach edge {west east} {
+    set x0 [expr {$edge eq "west" ? [$die xMin] : [$die xMax] - $guard}]
+    set spans {}
+    foreach term [$block getBTerms] {
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne $guard_layer} continue
+          if {($edge eq "west") != ([$box xMin] == [$die xMin])} continue
+          lappend spans [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
+        }
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set pitch [expr {round($slot_pitch * $dbu)}]
+    set y [expr {[lindex $spans 0 0] - $pitch}]
+    foreach span [concat $spans [list [list [expr {[lindex $spans end 1] + $pitch}] {}]]] {
+      lassign $span low high
+      if {$low > $y} {
+        set obstruction [odb::dbObstruction_create $block $guard_layer $x0 $y [expr {$x0 + $guard}] $low]
+        $obstruction setEffectiveWidth [$guard_layer getWidth]
+        incr guards
+      }
+      set y $high
+    }
+  }
+  puts [format "Pins: %d guards of %.3f um on %s" $guards $side_pin_guard $side_pin_layer]
+}
+
 foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {
     flow_fail "port [$term getName] has no pin"

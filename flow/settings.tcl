@@ -78,6 +78,9 @@ set north_pin_layer M5
 set pin_edge_gap 2.0
 set ahb_pin_centre 60.0
 set ahb_pin_pitch 0.6
+# Length of the M4 guard beside the side pins (0: none). The base's side pitch
+# leaves the router no reason to pass close to a pin.
+set side_pin_guard 0.0
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R

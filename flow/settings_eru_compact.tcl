@@ -16,3 +16,8 @@ set target_utilization 54.75
 # flow allows, so the key channels get 15.1 um. With 6.7 um context channels
 # the upper key macros' pins overflowed global routing (run r15).
 set ctx_channel_width 6.0
+
+# PINS
+# At the 0.273 um side pitch the router ran other nets' M4 beside the pins
+# (run r17), so the side pins get a guard.
+set side_pin_guard 0.5
