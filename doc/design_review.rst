@@ -288,3 +288,97 @@ must show it.
        window and the outline stay as they are.
      - the flow's floorplan utilization check (45.5 to 46.5%); the placed timing
        of the paths from ``credit_return`` to the ingress registers
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was first read against the
+requirements, the base's run records and the flow's settings (CD1 to CD3, whose
+fixes the plan took before it was written down here). Once written, the section
+was read by one reviewer who had no part in it and had only the requirements and
+the plan, hunting faults against the budgets (CD4 to CD7). Its arithmetic on the
+outline, utilization, macro width and track counts was found correct.
+
+The derivative's starting utilization is its own target, 54.75% within half a
+point, and not the base's 46%. The same cells and macros at 46% need a die of
+about 79,200 um2, larger than the base's, so a derivative that keeps 46% cannot
+exist within its area goal. The base keeps 46%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CD1
+     - A core of about 180 x 363 um leaves 31.8 um for the four channels, so a
+       key channel is 7.9 um (about 176 M3 tracks at a 0.2 adjustment) against
+       about 340 nets crossing where the lower and upper key macros meet. The
+       base's 16.2 um channels already needed the M3 adjustment at 0.2 and M6 at
+       0.1.
+     - serious
+     - The outline is sized from the channels: the widest shape that the area
+       goal and an aspect of 1.8 allow, a core of 190.404 x 344.52 um with
+       42.2 um for the channels.
+     - the band's global route at the frozen netlist with each channel's count
+       (``make compact-band``, run r14); the derivative's global route with no
+       overflow (run r16)
+   * - CD2
+     - Cells of about 10,790 um2 and macros of 24,784 um2 fill 54.8% of the
+       widest allowed core less the keep-out, so the die goal and 46% cannot
+       both hold.
+     - serious
+     - The derivative's starting utilization is its own target, derived for its
+       outline (54.75%) and held within half a point. The base keeps 46%.
+     - ``check-floorplan-compact`` in CI and in ``make signoff``, and the bad case
+       ``floorplan_compact_utilization``
+   * - CD3
+     - Each key macro has 128 write pins, of which 20 are tied low, so a key
+       channel serves 988 connected pins, not 908.
+     - minor
+     - The channels are sized from 988 pins, with the 80 tie cells of each key
+       channel in its rows.
+     - the band's global route (run r14)
+   * - CD4
+     - The band takes the whole core width, so channels can only trade width.
+       The key channels at 14.4 um kept 16 spare M3 tracks of 320 at the meeting
+       line, and no run had routed a 6.7 um context channel.
+     - serious
+     - The band's global route counts all four channels on M3, M5 and M7. After
+       the first full global route overflowed at the upper key macros' pins
+       (run r15), the context channels went to the flow's minimum of 6.0 um and
+       the key channels to 15.1 um. The pass line is global routing without
+       overflow and detailed routing without violations, since the count takes
+       every global-route cell that touches a channel and so reads high.
+     - runs r15 and r16; ``make compact-band`` on every derivative build
+   * - CD5
+     - The plan did not say which netlist the derivative carries. It carries
+       neither ECO, and the ECO stages cannot run on it, since they work on the
+       base's routed layout.
+     - serious
+     - The derivative is the base's synthesized netlist, the function of
+       release 1.0.1 without ECO a or b. ECOs of the derivative are not part of
+       this release.
+     - the sign-off's equivalence of the derivative's layout netlist with the
+       synthesized netlist, and its bench on the netlist
+   * - CD6
+     - The macros' x origins are off the 0.054 um site grid, and the reviewer
+       took the upper key macros to be 0.008 um off the M4 tracks.
+     - minor
+     - No change. As in the base, the macros stand on the manufacturing grid,
+       and the rows are cut around them with a halo, so no cell meets a macro
+       edge. The upper key macros stand 84.192 um above the lower ones (84 um
+       and four M4 pitches), so their pins are on the M4 tracks.
+     - the flow's macro check at each stage; the sign-off's placement check
+   * - CD7
+     - The side pitch is not a whole number of M4 tracks, so pins snapped to
+       the tracks are 5 or 6 tracks apart (0.240 or 0.288 um), not "more than
+       five". The plan also counted 537 side slots for 540.
+     - minor
+     - The plan gives 540 slots (26 control, 512 data, 2 for ``clk_core`` and
+       ``rst_core_n``) at 0.273 um on average, with pins on M4 tracks 5 or 6
+       tracks apart, at the same heights on both edges.
+     - the pin order view and the routing trial of the derivative's abstract

@@ -236,10 +236,9 @@ Floorplan
 
 The outline is a rectangle twice as tall as wide. All twelve macros stand in one
 band along the south edge, in mirrored pairs whose pins face a shared channel
-(14.4 um between key columns, 8.0 um between context strips). The datapath fills
-the north part, ingress pins on the west edge and egress pins on the east edge in
-byte order, AHB pins on the north edge west of the 25 x 25 um keep-out in the
-northeast corner. The keep-out has no rows, cells, pins or M1 to M4 shapes.
+(16.18 um between key columns and 8.0 um between context strips on the frozen
+outline). The datapath fills ingress pins on the west edge and egress pins on the east edge in byte order, AHB
+pins on the north edge west of the 25 x 25 um keep-out in the northeast corner. The keep-out has no rows, cells, pins or M1 to M4 shapes.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -258,3 +257,122 @@ used the plan's 193 x 387 um core, and its floorplan stage (run r02) measured
 On the placement grid (0.054 um sites, 0.27 um rows) the frozen core is
 196.56 x 393.12 um, 3,640 sites by 1,456 rows. The macro band needs about 172 um
 of width with its channels, so it fits.
+
+Compact derivative
+------------------
+
+``eru_compact`` is the base's synthesized netlist, constraints and scan on an
+outline of at most 85% of the base's die area (66,767 um2), for a denser chip.
+Its function is that of release 1.0.1, without ECO a or b, whose stages work on
+the base's routed layout and cannot run on another floorplan. Its ports, pin
+order and timing budgets are the base's. Only the
+outline and what follows from it differ, and those values stand in the
+derivative's settings file, which the base's stage scripts read after their
+own. The base keeps its outline and its 46% starting utilization.
+
+Outline
+~~~~~~~
+
+The macro band sets the width, so we take the widest rectangle that the area
+goal and the least aspect of 1.8 allow, with the base's 1.08 um margin:
+
+- die width at most sqrt(66,767 / 1.8) = 192.59 um, so the core is at most
+  190.43 um wide: 3,526 sites of 0.054 um, 190.404 um
+- die width 192.564 um, so the die is at least 346.62 um tall and the core at
+  least 344.46 um: 1,276 rows of 0.27 um, 344.52 um
+- die 192.564 x 346.68 um, 66,758 um2 (9 um2 under the goal), aspect 1.800
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The base's floorplan stage holds 35,572 um2 of cells, taps and macros (46.41% of
+its 76,647 um2 core less keep-out), of which the macros are 24,784 um2. The
+derivative's core less keep-out is 190.404 x 344.52 - 625 = 64,973 um2, so:
+
+- starting utilization 35,572 / 64,973 = 54.75%, the derivative's own target,
+  held within half a point by its floorplan check
+- 46% would need a core less keep-out of 77,330 um2 and a die of about
+  79,200 um2, more than the base's, so the derivative cannot keep the base's
+  target and still be smaller
+
+The derivative has fewer rows and therefore fewer taps, so its floorplan stage
+measures a little under the derived figure.
+
+Macro band and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The band keeps the base's order and orientation (W0 | W1 W2 | W3 C0 | C1 C2 | C3,
+the first column of each pair mirrored) and its height of 168.2 um. The macros
+take 148.2 um of the 190.404 um core, which leaves 42.2 um for the four channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - connected pins
+     - width (um), derivative
+     - width (um), base
+     - M3 tracks, derivative
+   * - key (W0 | W1, W2 | W3)
+     - 4 x 247 = 988
+     - 15.102
+     - 16.18
+     - 419, 335 after the 0.2 adjustment
+   * - context (C0 | C1, C2 | C3)
+     - 2 x 92 = 184
+     - 6.00
+     - 8.00
+     - 166, 133 after the adjustment
+
+A key macro has 267 signal pins: 128 read bits, of which 20 are never read,
+128 write bits, of which 20 are tied low, 8 address bits, two enables and the
+clock. The tie cells (80 a key channel) stand in the channel's rows. The
+context channels serve far fewer pins, so they are as narrow as the flow allows
+(6.0 um) and the key channels get 15.1 um. We started from 6.7 um context
+channels and 14.4 um key channels, the narrowest key channel that had routed
+(the first cut of runs r02 and r05), and global routing overflowed at the upper
+key macros' pins (run r15).
+
+Where the lower and upper key macros meet, the nets between the band and the
+datapath cross on M3 in the channel, on M5 over the channel and the macros, and
+on M7. M6 is the only horizontal layer that crosses the band without pins to
+reach, and it keeps the base's 0.1 adjustment. The band is routed globally at
+the frozen netlist before the outline is fixed (run r14), and each channel's
+crossing nets are counted against its tracks by ``make compact-band``.
+
+Pins
+~~~~
+
+The pins keep the base's sides, layers and order: ingress on the west edge and
+egress on the east edge on M4, byte k of both buses at the same height with
+byte 0 next to the band, ``clk_core`` and ``rst_core_n`` in the middle of the
+west edge, AHB and scan on M5 on the north edge with the AHB group centred at
+60 um. The side slots run from 2 um above the band to 2 um below the keep-out,
+147.3 um for 540 slots (26 control, 512 data, and two for ``clk_core`` and
+``rst_core_n``), so the side pitch is 0.273 um on average against 0.363 um in
+the base. The pins snap to M4 tracks, 5 or 6 tracks (0.240 or 0.288 um) apart,
+at the same heights on both edges.
+
+At that pitch the router ran other nets' M4 on a pin's neighbouring tracks
+next to the edge (run r17), where a top's wire to the pin must pass. Each side
+therefore gets a guard: M4 is blocked within 0.5 um of the edge, except along
+each pin's own track.
+
+Keep-out and grid
+~~~~~~~~~~~~~~~~~
+
+The 25 x 25 um keep-out stays in the northeast corner with no rows, cells, pins
+or M1 to M4 shapes. The grid keeps the base's layers, pitches and SRAM straps.
+The base's cell power on 16% less core area should drop about 0.4% per rail
+against the base's 0.34%, well within the 2% limit.
+
+Hot spots
+~~~~~~~~~
+
+- The W2 | W3 key channel where its macros meet: 305 of 335 M3 tracks in the
+  band's global route (run r17), against 301 of 359 in the base.
+- The datapath: 190 x 174 um against 197 x 222 um, so its cell density at the
+  floorplan stage rises from about 25% to 33%, and hold and repair buffers have
+  less room beside the port registers.
+- The side pins at a 0.273 um pitch, where the port buffers and registers of
+  512 bits a side crowd the edges.
