@@ -20,7 +20,8 @@ signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN,
-# ROUTING TRIAL OF THE COMMITTED ABSTRACT
+# ROUTING TRIAL OF THE COMMITTED ABSTRACT, AND THE COMPACT DERIVATIVE'S
+# PLACEMENT, EARLY SIGN-OFF AND FLOORPLAN
 test: signoff-function
 	$(MAKE) place
 	$(MAKE) equivalence equivalence-test
@@ -28,6 +29,9 @@ test: signoff-function
 	$(MAKE) check-floorplan-test hold-report-test eco-count-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 	$(MAKE) check-trial-test
+	$(MAKE) compact-place
+	$(MAKE) compact-early
+	$(MAKE) check-floorplan-compact
 
 # FULL SIGN-OFF
 # The base and each ECO revision are built to GDS with their hand-off views, and
@@ -35,15 +39,16 @@ test: signoff-function
 # equivalence of its final netlist with its patched RTL, and for every revision
 # the timing models against flat timing (both added after release 1.0, whose
 # run had them run by hand on the same build), and the routing trial of its
-# abstract at a top (added for release 1.0.1). Every check runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# abstract at a top (added for release 1.0.1). The compact derivative gets the
+# base's checks on its own layout (added for release 1.1). Every check runs even
+# when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-eru $(addprefix signoff-,$(ECO_REVISIONS))
+.PHONY: signoff-eru $(addprefix signoff-,$(ECO_REVISIONS)) signoff-$(COMPACT)
 
 signoff:
 	@failed=""; \
-	for revision in eru $(ECO_REVISIONS); do \
+	for revision in eru $(ECO_REVISIONS) $(COMPACT); do \
 	  $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every revision passed"
@@ -68,6 +73,17 @@ $(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
 	$(MAKE) check-models-eru_$* || failed="$$failed check-models"; \
 	$(MAKE) check-trial-eru_$* || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
+
+signoff-$(COMPACT): compact handoff-$(COMPACT)
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(COMPACT).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan-compact || failed="$$failed check-floorplan"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(COMPACT_DIR)/6_final.v SCAN_DIR=build/$(COMPACT)/scan || failed="$$failed check-scan"; \
+	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) hold-report-compact || failed="$$failed hold-report"; \
+	$(MAKE) check-models-$(COMPACT) || failed="$$failed check-models"; \
+	$(MAKE) check-trial-$(COMPACT) || failed="$$failed check-trial"; \
+	if [ -n "$$failed" ]; then echo "$(COMPACT) failed:$$failed"; exit 1; fi
 
 # OWN CHECKS
 # The alternating growth case passes at 100.00 segments per 100 cycles but stays out of the sign-off

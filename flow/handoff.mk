@@ -1,8 +1,9 @@
 HANDOFF_DIR := build/handoff
-REVISIONS := eru eru_eco_a eru_eco_b
+REVISIONS := eru eru_eco_a eru_eco_b eru_compact
 LAYOUT_eru := $(FLOW_DIR)
 LAYOUT_eru_eco_a := build/eco_a/flow
 LAYOUT_eru_eco_b := build/eco_b/flow
+LAYOUT_eru_compact := build/eru_compact/flow
 HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl
 
 # Runs one view's step with its log and notes its wall time beside the views.
