@@ -91,16 +91,14 @@ place_row $ahb_group $ahb_x0 $ahb_x1 $die_y1 $north_pin_layer
 place_row $scan_east [expr {$ahb_x1 + $pin_edge_gap}] $north_x1 $die_y1 $north_pin_layer
 
 # SIDE PIN GUARDS
-# Near the edge, M4 is blocked except along each side pin's own track, so that
-# no other net's wire comes within the abstract's window of a pin, where a
-# top's wire to the pin must pass. The guards take the spacing of a
-# minimum-width wire, since the router holds a plain obstruction to the wide
-# spacing (0.072 um) and then finds every pin too close to its guards.
+# Near the edge, M4 is blocked except for a corridor along each side pin, as
+# wide as the pin's window in the abstract, so no other net's wire comes where
+# a top's wire to the pin must pass. The corridor keeps the wide-metal spacing
+# from the pin's own track, so that track is the only one a wire can use in it.
 if {$side_pin_guard > 0} {
   set guard_layer [[ord::get_db_tech] findLayer $side_pin_layer]
   set guard [expr {round($side_pin_guard * $dbu)}]
-  lassign [[$block findTrackGrid $guard_layer] getGridY] track_origin track_next
-  set clear [expr {$track_next - $track_origin - [$guard_layer getWidth]}]
+  set clear [expr {round($side_pin_guard_clearance * $dbu)}]
   set guards 0
   foreach edge {west east} {
     set x0 [expr {$edge eq "west" ? [$die xMin] : [$die xMax] - $guard}]
@@ -120,8 +118,7 @@ if {$side_pin_guard > 0} {
     foreach span [concat $spans [list [list [expr {[lindex $spans end 1] + $pitch}] {}]]] {
       lassign $span low high
       if {$low > $y} {
-        set obstruction [odb::dbObstruction_create $block $guard_layer $x0 $y [expr {$x0 + $guard}] $low]
-        $obstruction setEffectiveWidth [$guard_layer getWidth]
+        odb::dbObstruction_create $block $guard_layer $x0 $y [expr {$x0 + $guard}] $low
         incr guards
       }
       set y $high

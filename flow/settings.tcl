@@ -81,6 +81,9 @@ set ahb_pin_pitch 0.6
 # Length of the M4 guard beside the side pins (0: none). The base's side pitch
 # leaves the router no reason to pass close to a pin.
 set side_pin_guard 0.0
+# The guard stands off each side pin by the M4 spacing between a minimum-width
+# wire and a wide shape, which the router holds a guard to.
+set side_pin_guard_clearance 0.072
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
