@@ -12,12 +12,21 @@ set max_die_area 66767
 set target_utilization 54.75
 
 # MACROS
-# The four channels share 42.2 um. The context channels are as narrow as the
-# flow allows, so the key channels get 15.1 um. With 6.7 um context channels
-# the upper key macros' pins overflowed global routing (run r15).
-set ctx_channel_width 6.0
+# The four channels share 42.2 um. Global routing overflowed beside way 2's
+# pins where the key macros meet with key channels of 14.4 and 15.1 um (runs
+# r15, r19, r20), so the key channels keep the base's width, 16.3 um, and the
+# context channels, which carry at most 85 upright nets against about 300,
+# give up the rest.
+set ctx_channel_width 4.8
+set min_channel_width 4.8
 
 # PINS
 # At the 0.273 um side pitch the router ran other nets' M4 beside the pins
-# (run r17), so the side pins get a guard.
+# (run r17), so the side pins get a guard (runs r17 to r19).
 set side_pin_guard 0.5
+
+# ROUTING
+# After repair on the global routes, cells crowd way 2's pins where the key
+# macros meet, more than in the base, whose cells have 15% more room. M3 keeps
+# less in reserve than the base's 0.2 (run r21).
+set route_adjustments {M2 0.5 M3 0.15 M4 0.2 M5 0.25 M6 0.1 M7 0.25}
