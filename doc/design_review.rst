@@ -325,7 +325,7 @@ exist within its area goal. The base keeps 46%.
        42.2 um for the channels.
      - the band's global route at the frozen netlist with each channel's count
        (``make compact-band``, run r14); the derivative's global route with no
-       overflow (run r16)
+       overflow (runs r16 and r21)
    * - CD2
      - Cells of about 10,790 um2 and macros of 24,784 um2 fill 54.8% of the
        widest allowed core less the keep-out, so the die goal and 46% cannot
@@ -347,13 +347,15 @@ exist within its area goal. The base keeps 46%.
        The key channels at 14.4 um kept 16 spare M3 tracks of 320 at the meeting
        line, and no run had routed a 6.7 um context channel.
      - serious
-     - The band's global route counts all four channels on M3, M5 and M7. After
-       the first full global route overflowed at the upper key macros' pins
-       (run r15), the context channels went to the flow's minimum of 6.0 um and
-       the key channels to 15.1 um. The pass line is global routing without
-       overflow and detailed routing without violations, since the count takes
-       every global-route cell that touches a channel and so reads high.
-     - runs r15 and r16; ``make compact-band`` on every derivative build
+     - The band's global route counts all four channels on M3, M5 and M7. Key
+       channels of 14.4 and 15.1 um overflowed by one track beside way 2's pins
+       after repair (runs r15, r19, r20), so the key channels keep the base's
+       16.3 um and the context channels, which carry at most 85 upright nets,
+       are 4.8 um; M3 keeps a reserve of 0.15 (run r21). The pass line is global
+       routing without overflow and detailed routing without violations, since
+       the count takes every global-route cell that touches a channel and so
+       reads high.
+     - runs r15, r19 to r21; ``make compact-band`` on every derivative build
    * - CD5
      - The plan did not say which netlist the derivative carries. It carries
        neither ECO, and the ECO stages cannot run on it, since they work on the

@@ -1,10 +1,11 @@
 Jarrah-ERU hand-off views
 =========================
 
-The top takes Jarrah-ERU as one hard macro, ``eru``, of 198.72 x 395.28 um with
-its pins on the west, east and north edges and its supplies on M7 straps. For
-each revision of the block we build the views that the integrator needs from
-that revision's routed layout. The cell, port and pin names are the same in
+The top takes Jarrah-ERU as one hard macro, ``eru``, of 198.72 x 395.28 um
+(the base and its ECO revisions) or 192.564 x 346.68 um (the compact
+derivative), with its pins on the west, east and north edges and its supplies on
+M7 straps. For each revision and the derivative we build the views that the
+integrator needs from its routed layout. The cell, port and pin names are the same in
 every revision, so the top can take one revision's views in place of another's.
 
 .. list-table::
@@ -26,8 +27,12 @@ every revision, so the top can take one revision's views in place of another's.
      - ``build/eco_b/flow``
      - ``make handoff-eru_eco_b``
      - ``views/eru_eco_b/``
+   * - ``eru_compact`` (derivative)
+     - ``build/eru_compact/flow``
+     - ``make handoff-eru_compact``
+     - ``views/eru_compact/``
 
-``make handoff`` builds all three. Each target reads ``6_final.odb``,
+``make handoff`` builds all four. Each target reads ``6_final.odb``,
 ``6_final.def`` and ``6_final.gds`` of its layout folder and writes the views to
 ``build/handoff/REV/``, with a log and the wall time of each step in ``logs/``.
 ``make views-REV`` copies the abstract and the pin order into ``views/REV/``,
@@ -176,6 +181,52 @@ obstructed over the pins. The abstract's third line names the windows.
 The cuts split 115 rectangles into 1,415 and take 16 um2 off M4 and 2 um2 off
 M5. The base abstract is 2,860,127 bytes and 72,840 lines (release 1.0:
 2,807,264 bytes); the implant layers are about a third of its rectangles.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative's abstract is written the same way from its own layout. Its die
+is 66,758 um2, and its keep-out runs from (167.564, 321.680) to
+(192.564, 346.680) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rectangles
+     - area (um2)
+   * - M1
+     - 13
+     - 63,334
+   * - M2
+     - 389
+     - 63,673
+   * - M3
+     - 9,639
+     - 57,711
+   * - M4
+     - 9,450
+     - 54,889
+   * - M5
+     - 5,730
+     - 38,095
+   * - M6
+     - 4,086
+     - 35,030
+   * - M7
+     - 1,927
+     - 25,820
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - 21,412
+     - 38,534
+
+At the derivative's 0.273 um side pitch the router once ran other nets' wires
+through pin windows (run r17), so its layout blocks M4 within 0.5 um of the
+west and east edges, except for a corridor along each side pin as wide as the
+pin's window. Those guards lie under the abstract's M4 obstruction anyway, and
+its windows are cut as in the base: 1,248 windows, clear of other nets' metal,
+with 3,346 shapes of the pins' own nets, and 87 rectangles cut into 2,248
+pieces. The abstract is 2,423,380 bytes and 62,711 lines.
 
 Checks
 ~~~~~~

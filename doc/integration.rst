@@ -1,15 +1,18 @@
 Jarrah-ERU integration notes
 ============================
 
-Jarrah-ERU is delivered as one hard block, placed eight times on the chip. These
-notes give what the chip top must provide around it. The ports and registers are
+Jarrah-ERU is delivered as one hard block, placed eight times on the chip, in
+two outlines: the base ``eru`` and the compact derivative ``eru_compact``, which
+has the same function, ports and timing budgets on 85% of the area. These notes
+give what the chip top must provide around it. The ports and registers are
 in the interface specification, the views and how they are built in the hand-off
 notes.
 
 Outline and pins
 ----------------
 
-The die is 198.72 x 395.28 um with the core 1.08 um inside it. Ingress pins stand
+The base's die is 198.72 x 395.28 um, the derivative's 192.564 x 346.68 um,
+each with the core 1.08 um inside it (section Choosing an outline). Ingress pins stand
 on the west edge and egress pins on the east edge, in byte order, on M4, with
 ``clk_core`` and ``rst_core_n`` at the middle of the west edge. The AHB-Lite
 pins with ``clk_ahb``, the scan ports and the test controls stand on the north
@@ -143,10 +146,52 @@ synchronizers, so that ``rst_core_n`` drives the flops directly. Both must be 0
 in functional operation. The SRAMs are not on the chains and have no built-in
 self-test.
 
+Choosing an outline
+-------------------
+
+The derivative carries the base's synthesized netlist on a smaller outline, so
+the two differ only in their layout. The top can take either, but not mix their
+views, since the macro of each abstract is named ``eru``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eru``
+     - ``eru_compact``
+   * - die (um)
+     - 198.72 x 395.28
+     - 192.564 x 346.68
+   * - die area (um2)
+     - 78,550
+     - 66,758
+   * - side pin pitch (M4)
+     - 0.363 um average
+     - 0.273 um average, 5 or 6 M4 tracks
+   * - north pins (M5)
+     - 0.6 um in the AHB group
+     - 0.6 um in the AHB group
+   * - keep-out
+     - 25 x 25 um, northeast
+     - 25 x 25 um, northeast
+   * - function
+     - release 1.0.1
+     - release 1.0.1, without ECO a or b
+   * - port budgets, clocks, scan
+     - as specified
+     - the same
+
+The derivative suits a denser chip: 15% less area for the same function and
+port timing. Its side pins are closer, so the top's wires to the west and east
+edges need a finer pitch. The block keeps its own M4 out of a 0.5 um strip
+along those edges, except for each pin's own wire in a corridor as wide as the
+pin's window. Choose the base where the top needs one of
+the ECO revisions, since those exist only on the base's outline.
+
 Revisions
 ---------
 
-Three revisions of the block are handed over, each with its own views. They
+Three revisions of the base are handed over, each with its own views. They
 share the outline, the pins, the placement of the base and its clock trees, so
 any of them can replace another in the chip's floorplan without changes to the
 top.

@@ -315,30 +315,41 @@ take 148.2 um of the 190.404 um core, which leaves 42.2 um for the four channels
      - M3 tracks, derivative
    * - key (W0 | W1, W2 | W3)
      - 4 x 247 = 988
-     - 15.102
+     - 16.302
      - 16.18
-     - 419, 335 after the 0.2 adjustment
+     - 452, 384 after the 0.15 adjustment
    * - context (C0 | C1, C2 | C3)
      - 2 x 92 = 184
-     - 6.00
+     - 4.80
      - 8.00
-     - 166, 133 after the adjustment
+     - 133, 113 after the adjustment
 
 A key macro has 267 signal pins: 128 read bits, of which 20 are never read,
 128 write bits, of which 20 are tied low, 8 address bits, two enables and the
-clock. The tie cells (80 a key channel) stand in the channel's rows. The
-context channels serve far fewer pins, so they are as narrow as the flow allows
-(6.0 um) and the key channels get 15.1 um. We started from 6.7 um context
-channels and 14.4 um key channels, the narrowest key channel that had routed
-(the first cut of runs r02 and r05), and global routing overflowed at the upper
-key macros' pins (run r15).
+clock. The tie cells (80 a key channel) stand in the channel's rows.
+
+About 300 nets cross a key channel where the lower and upper key macros meet,
+against at most 85 in a context channel, whose macros' pins lie near the
+band's top (run r14). The key channels therefore keep the base's width and the
+context channels give up the rest: 4.8 um leaves 2.6 um of rows between the
+macro halos for their taps. We started from the plan's 14.4 um key channels
+(the narrowest that had routed, in the first cut of runs r02 and r05) and then
+tried 15.1 um, with the context channels at the flow's former minimum of
+6.0 um. Both routed globally without overflow before repair, but after repair
+on the global routes one or two global-route cells beside way 2's pins, where
+the key macros meet, stayed one track over, whatever the M3 and M5 reserve or
+the M7 straps' offset (runs r15, r19, r20).
 
 Where the lower and upper key macros meet, the nets between the band and the
 datapath cross on M3 in the channel, on M5 over the channel and the macros, and
 on M7. M6 is the only horizontal layer that crosses the band without pins to
-reach, and it keeps the base's 0.1 adjustment. The band is routed globally at
-the frozen netlist before the outline is fixed (run r14), and each channel's
-crossing nets are counted against its tracks by ``make compact-band``.
+reach, and it keeps the base's 0.1 adjustment. Even at the base's channel
+width, repair leaves more cells beside the key macros' pins than in the base,
+whose cells have 15% more room, and the second global route overflowed by one
+track (run r21). M3 therefore keeps a reserve of 0.15 against the base's 0.2.
+The band is routed globally at the frozen netlist before the outline is fixed
+(run r14), and each channel's crossing nets are counted against its tracks by
+``make compact-band``.
 
 Pins
 ~~~~
@@ -355,8 +366,11 @@ at the same heights on both edges.
 
 At that pitch the router ran other nets' M4 on a pin's neighbouring tracks
 next to the edge (run r17), where a top's wire to the pin must pass. Each side
-therefore gets a guard: M4 is blocked within 0.5 um of the edge, except along
-each pin's own track.
+therefore gets a guard: M4 is blocked within 0.5 um of the edge, except for a
+corridor along each pin as wide as its window in the abstract (the pin grown by
+0.072 um). The pin's own track keeps the wide-metal spacing from the guards,
+and the neighbouring tracks do not, so only the pin's own net can use the
+corridor (runs r17 to r19).
 
 Keep-out and grid
 ~~~~~~~~~~~~~~~~~
@@ -369,8 +383,10 @@ against the base's 0.34%, well within the 2% limit.
 Hot spots
 ~~~~~~~~~
 
-- The W2 | W3 key channel where its macros meet: 305 of 335 M3 tracks in the
-  band's global route (run r17), against 301 of 359 in the base.
+- The W2 | W3 key channel where its macros meet: 340 of 384 M3 tracks in the
+  band's global route (run r21), against 301 of 359 in the base. Repair adds
+  cells beside way 2's pins there, which overflowed the second global route by
+  one track until M3 kept a reserve of 0.15.
 - The datapath: 190 x 174 um against 197 x 222 um, so its cell density at the
   floorplan stage rises from about 25% to 33%, and hold and repair buffers have
   less room beside the port registers.

@@ -140,3 +140,81 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (trial: 0)
      - 0 (trial: 0)
      - 12,250, 12,253, 12,286
+   * - r14
+     - 4e119b7 with 6.7 um context channels, uncommitted (``eru_compact``,
+       key / context channels 14.4 / 6.7 um)
+     - placement and global route of the band on the derivative's outline,
+       each channel's crossing nets counted
+     - +81.5 (placement, ideal clocks)
+     - 0
+     - 
+     - 0 (global route)
+     - 
+     - 
+   * - r15
+     - 4e119b7 with 6.7 um context channels, uncommitted (``eru_compact``)
+     - clock tree; route stage stopped at global route
+     - +21.7 (clock tree)
+     - 0
+     - +7.1 (clock tree)
+     - 5 (one track each, upper key macros' pins)
+     - 
+     - 
+   * - r16
+     - 4e119b7 (``eru_compact``, 15.1 / 6.0 um)
+     - routing and GDS; abstract stage stopped on other nets' wires in 3 pin
+       windows
+     - +104.8 (flow's extraction)
+     - 0
+     - +8.6 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 
+   * - r17
+     - 0009340 (``eru_compact``, side pin guards; the plain guards uncommitted)
+     - plain guards: routing stopped at 1,074 violations; guards at minimum
+       spacing: routing, GDS, hand-off views, model comparison and routing
+       trial
+     - +61.6 (flow's extraction)
+     - 0
+     - +9.0 (flow's extraction)
+     - 0
+     - 0 (router; trial: 0)
+     - 
+   * - r18
+     - 8d8e64a (``eru_compact``, layout of r17)
+     - whole sign-off and own checks: SIGNOFF FAIL on routing alone (156 M4
+       spacing markers to the side pin guards), own checks passing
+     - +68.9
+     - 0
+     - +8.8
+     - 0
+     - 0 (DRC); 156 (routing)
+     - 12,298
+   * - r19
+     - ba52529 before commit (``eru_compact``, corridor guards, 15.1 / 6.0 um)
+     - route stage stopped at the first global route, three variants
+     - 
+     - 
+     - 
+     - 1 in each
+     - 
+     - 
+   * - r20
+     - ba52529 before commit, M7 straps shifted (``eru_compact``)
+     - route stage stopped at the second global route, two variants
+     - 
+     - 
+     - 
+     - 2, 1
+     - 
+     - 
+   * - r21
+     - 180d5e2 (``eru_compact``, 16.3 / 4.8 um, M3 reserve 0.15)
+     - routing and GDS, hand-off views, model comparison, routing trial
+     - +96.9 (flow's extraction)
+     - 0
+     - +9.2 (flow's extraction)
+     - 0 (variants without the M3 reserve: 2 and 1)
+     - 0 (router; trial: 0)
+     - 
