@@ -218,3 +218,15 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (variants without the M3 reserve: 2 and 1)
      - 0 (router; trial: 0)
      - 
+   * - r22
+     - 5fd3833 (release 1.1)
+     - empty build to GDS and hand-off views, whole sign-off and own checks of
+       the base, both ECO revisions and the compact derivative (one make
+       signoff, SIGNOFF PASS each; the base levels' layouts as r13's, the
+       derivative's as r21's)
+     - +116.9 (base), +115.0 (ECO a), +115.4 (ECO b), +107.4 (compact)
+     - 0
+     - +6.9, +6.9, +6.5, +8.8
+     - 0 (trial: 0)
+     - 0 (trial: 0)
+     - 12,250, 12,253, 12,286, 12,345

@@ -16,6 +16,23 @@ eru,setup_slack_ns,0.116918
 eru,synth_cells,55257
 eru,timed_endpoints,78676
 eru,wire_length_um,738011
+eru_compact,bench_cycles,14178
+eru_compact,bench_first_latency_cycles,20
+eru_compact,bench_lookup_rate_pct,100
+eru_compact,bench_segment_rate_pct,99.9
+eru_compact,cell_area_um2,12345
+eru_compact,core_area_um2,65598
+eru_compact,die_area_um2,66758.1
+eru_compact,excepted_endpoints,1332
+eru_compact,exceptions,10
+eru_compact,hold_slack_ns,0.008755
+eru_compact,max_delays_ns,1
+eru_compact,period_ns,1
+eru_compact,power_mw,130.334
+eru_compact,setup_slack_ns,0.10744
+eru_compact,synth_cells,55257
+eru_compact,timed_endpoints,78676
+eru_compact,wire_length_um,728342
 eru_eco_a,bench_cycles,14178
 eru_eco_a,bench_first_latency_cycles,20
 eru_eco_a,bench_lookup_rate_pct,100
