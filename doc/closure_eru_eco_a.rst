@@ -33,6 +33,18 @@ point, 1,248 of 1,248 nets routed, no violation), all passing. The verdict
 lines and worst paths of that run are in ``runs/r13/eru_eco_a_verdicts.txt``
 and ``runs/r13/eru_eco_a_worst_paths.txt``.
 
+Release 1.1
+-----------
+
+Release run r22 (``runs/r22_release.rst``) built the revision again from an
+empty build folder on release commit 5fd3833, which adds the compact
+derivative. The routed layout is byte for byte that of runs r11 and r13, and
+the sign-off gave SIGNOFF PASS with the same figures, every own check passing.
+The verdict lines and worst paths are in ``runs/r22/eru_eco_a_verdicts.txt`` and
+``runs/r22/eru_eco_a_worst_paths.txt``.
+ECO a's typical-corner setup slack is 0.211951 ns in both runs' reports, so
+run r13's +211.9 ps was a rounding slip of that record, and +212.0 ps is right.
+
 What was run
 ------------
 

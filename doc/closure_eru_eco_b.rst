@@ -35,6 +35,16 @@ nets routed, no violation), all passing. The verdict lines and worst paths of
 that run are in ``runs/r13/eru_eco_b_verdicts.txt`` and
 ``runs/r13/eru_eco_b_worst_paths.txt``.
 
+Release 1.1
+-----------
+
+Release run r22 (``runs/r22_release.rst``) built the revision again from an
+empty build folder on release commit 5fd3833, which adds the compact
+derivative. The routed layout is byte for byte that of runs r11 and r13, and
+the sign-off gave SIGNOFF PASS with the same figures, every own check passing.
+The verdict lines and worst paths are in ``runs/r22/eru_eco_b_verdicts.txt`` and
+``runs/r22/eru_eco_b_worst_paths.txt``.
+
 What was run
 ------------
 
