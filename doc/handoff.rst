@@ -261,13 +261,18 @@ It prints the pin count, the pins without access point and the count of
 routed nets. ``make signoff`` runs it for every revision, and ``make test``
 runs ``make check-trial-test``: the committed base abstract must pass, and
 two damaged copies must fail (``tests/cases/trial_*.sed``: a pin buried in an
-obstruction of its layer, and a pin moved above the routing layers).
+obstruction of its layer, and a pin moved above the routing layers), and so
+must two routed trials of it with one net damaged after routing
+(``tests/cases/trial_*.cut``: the net's wire removed, or its top pin moved
+1 um along the edge, away from its wire), each for that net alone.
 
 The release 1.0 abstracts failed it: one pin without an access point, 1,245
 pins under an obstruction of their layer, and 14 violations at block pins.
 The renewed abstracts of all three revisions passed: 1,248 pins with access,
 1,248 nets routed, no violation (run r12, on the layouts of run r11, and
-again within ``make signoff`` in release run r13).
+again within ``make signoff`` in release runs r13 and r22). The compact
+derivative's abstract passed in a top of 209.844 x 363.960 um with the same
+figures (runs r21 and r22).
 
 Pin order
 ---------

@@ -218,7 +218,9 @@ Each revision's specification is the interface specification with the
 revision's patch applied. Software written for the base runs unchanged on
 ``eru_eco_b``, whose flag sits in a bit that reads 0 on the base.
 
-Release 1.0 (run r11) signed off all three revisions from one build. Hold
+Release 1.1 (run r22) signed off all three revisions and the compact
+derivative from one build, as release 1.0 (run r11) had the three revisions.
+The derivative's hold margin at the fast corner is 8.8 ps. Hold
 inside the block has 6.9 ps of margin at the fast corner on the base and on
 ``eru_eco_a``, and 6.5 ps on ``eru_eco_b``. The timing models give each port's
 slack within 2 ps of the block's flat timing (``doc/handoff.rst``), but a top

@@ -265,10 +265,10 @@ Compact derivative
 outline of at most 85% of the base's die area (66,767 um2), for a denser chip.
 Its function is that of release 1.0.1, without ECO a or b, whose stages work on
 the base's routed layout and cannot run on another floorplan. Its ports, pin
-order and timing budgets are the base's. Only the
-outline and what follows from it differ, and those values stand in the
-derivative's settings file, which the base's stage scripts read after their
-own. The base keeps its outline and its 46% starting utilization.
+order and timing budgets are the base's. Only the outline and what follows
+from it differ, and those values stand in the derivative's settings file, which
+the base's stage scripts read after their own. The base keeps its outline and
+its 46% starting utilization.
 
 Outline
 ~~~~~~~
@@ -334,7 +334,7 @@ band's top (run r14). The key channels therefore keep the base's width and the
 context channels give up the rest: 4.8 um leaves 2.6 um of rows between the
 macro halos for their taps. We started from the plan's 14.4 um key channels
 (the narrowest that had routed, in the first cut of runs r02 and r05) and then
-tried 15.1 um, with the context channels at the flow's former minimum of
+tried 15.1 um, with the context channels at the base's minimum channel width of
 6.0 um. Both routed globally without overflow before repair, but after repair
 on the global routes one or two global-route cells beside way 2's pins, where
 the key macros meet, stayed one track over, whatever the M3 and M5 reserve or

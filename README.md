@@ -6,64 +6,67 @@ hashed session lookup, inserts it into downstream frames from a context table,
 and sends frames that cannot be rewritten to the host with a reason code. It is
 one flat ASAP7 block at 1.0 GHz with a 512-bit segment bus in and out, 8 key and
 4 context SRAM macros, and an AHB-Lite slave on a 400 MHz fabric clock for table
-maintenance.
+maintenance. It comes in two outlines: the base `eru` (198.72 x 395.28 um), with
+two ECO revisions, and the compact derivative `eru_compact` (192.564 x 346.68 um,
+85% of the base's area) for denser chips, with the same function, ports and
+timing budgets.
 
 <img src="runs/layout.png" width="200" alt="routed block: datapath north, SRAM band south">
 
-*Final layout of the base (run r11; run r13 gave the same layout): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner.*
+*Final layout of the base (run r11; runs r13 and r22 gave the same layout): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The compact derivative has the same arrangement on a shorter die.*
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit f2a7df0. It renews the abstracts of the three
-revisions, so that a top can route to every signal pin, and adds a routing
-trial of each abstract at a top (`make check-trial`, `doc/handoff.rst`). The
-layout, the RTL and the constraints are those of release 1.0. On it, one
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
-clone (run r13, `runs/r13_release.rst`) built the base and both ECO revisions
-to GDS with their hand-off views, and gave SIGNOFF PASS for each of the three
-with every own check passing, the routing trial, the ECO equivalence and the
-model comparison included (exit 0 after 2 h 30 min). All figures below come
-from that run, unless a row names another. Later commits change only
-documents and run records.
+Release 1.1 is commit 5fd3833. It adds the compact derivative `eru_compact`:
+the base's synthesized netlist, constraints and scan on a 192.564 x 346.68 um
+die (66,758 um2, 85% of the base's), with its own floorplan, macro band
+channels, side pin guards and starting utilization of 54.75% (`doc/plan.rst`,
+`doc/closure_eru_compact.rst`). The base and both ECO revisions are those of
+release 1.0.1. On it, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder in a fresh clone (run r22, `runs/r22_release.rst`) built all four
+levels to GDS with their hand-off views and gave SIGNOFF PASS for each, with
+every own check passing (exit 0 after 3 h 20 min). All figures below come from
+that run, unless a row names another. Later commits change only documents and
+run records.
 
-Release 1.0 was commit dbc6373 (run r11, `runs/r11_release.rst`). Its layouts
-are the same byte for byte; its abstracts left 1,245 of 1,248 signal pins
-under an obstruction of their own layer and failed the routing trial (run r12,
-`runs/r12_routing_trial.rst`).
+Release 1.0.1 was commit f2a7df0 (run r13), which renewed the abstracts so that
+a top can route to every signal pin; release 1.0 was commit dbc6373 (run r11).
+The base levels' layouts are the same byte for byte in all three releases.
 
 ## Targets and results
 
-Three revisions are built: the base `eru` and the two ECOs on its routed
-database, `eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
-length-mismatch flag).
+Four levels are built: the base `eru`, the two ECOs on its routed database,
+`eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
+length-mismatch flag), and the compact derivative `eru_compact`.
 
-| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +211.9 / +261.9 ps | +115.4 / +211.6 / +261.5 ps |
-| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps |
-| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps |
-| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps |
-| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
-| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps |
-| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% |
-| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base |
-| die area | frozen outline, at most 78,552 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 |
-| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed |
-| starting utilization, floorplan stage | 46% (45.5 to 46.5) | 46.41% | same base | same base |
-| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) |
-| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 |
-| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run |
-| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 |
-| first-segment latency | at most 20 cycles | 20 | 20 | 20 |
-| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% |
-| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
-| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW |
-| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) |
-| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) |
-| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps |
-| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same |
+| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_compact` |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps | +107.4 / +214.8 / +271.5 ps |
+| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps | +34.6 / +21.8 / +8.8 ps |
+| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps | +712.6 ps, +8.8 ps |
+| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps | 13.6 / 1.6 ps |
+| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
+| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps | 25.1 ps |
+| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% | 0.26% / 0.30% |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base | M7; passed (own floorplan check, abstract check) |
+| die area | base: frozen outline, at most 78,552 um2; derivative: at most 66,767 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 66,758 um2 (192.564 x 346.68 um) |
+| aspect, height to width | about 2; derivative 1.8 to 2.2 | 1.989 | same base | same base | 1.800 |
+| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed | 55,257 synthesized, 71,296 placed |
+| starting utilization, floorplan stage | base 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | 54.69% |
+| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) | 1.1% (placed, own check) |
+| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 |
+| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run (same RTL as the base) |
+| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 |
+| first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 |
+| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% | 97.5%, 99.3% |
+| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
+| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW | 130.3 mW (74.1 in SRAMs) |
+| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) | |
+| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) | |
+| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps | 1.4 / 0.6 ps |
+| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
 
 The size check scales the locked planned size of 100,000 cells, so it accepts up
 to 150,000 synthesized cells. Against the requirements' estimate of about 50,000
@@ -106,6 +109,18 @@ Closed:
 - Release 1.0.1: one `make signoff` from an empty build on f2a7df0, SIGNOFF
   PASS and every own check passing for all three revisions, the routing
   trial, ECO equivalence and model comparison included (run r13).
+- The compact derivative `eru_compact`: plan and review (rows CD1 to CD7 in
+  `doc/design_review.rst`), the band's global route before the outline was
+  fixed (run r14), key channels at the base's width after narrower ones
+  overflowed (runs r15, r19 to r21), side pin guards that keep other nets out
+  of the pin windows (runs r17, r18), its views, and its sign-off with every
+  own check in CI's share (placement, early sign-off, floorplan check) and in
+  `make signoff`.
+- Release 1.1: one `make signoff` from an empty build on 5fd3833, SIGNOFF PASS
+  and every own check passing for all four levels (run r22).
+- The routing trial fails on a single open net among routed ones: two routed
+  trials with one net damaged (a wire removed, a top pin moved off its wire)
+  are rejected for that net alone in `make test`.
 
 Open:
 
@@ -114,13 +129,17 @@ Open:
   the pin's edge on its own layer (the routing trial's way in), and the SRAMs,
   which have typical views only and no layout. Both SPEF corners rest on the
   kit's one set of extraction rules.
-- Hold at the fast corner has 6.5 to 6.9 ps of margin; flat timing inside a top
+- Hold at the fast corner has 6.5 to 8.8 ps of margin; flat timing inside a top
   can read a few picoseconds worse than the block alone.
 - The route stage's hold repair still pads input ports (1,920 of the 6,019
   hold buffers).
-- The routing trial shows an open net only where routing stops altogether (its
-  damaged copy with a pin above the routing layers); a single open net among
-  routed ones has not been produced as a test case.
+- The derivative's key channels route with little margin: the same placement
+  with M5's global-route reserve also lowered overflowed by one track (run
+  r21). The build repeats exactly, but a change of netlist or placement must be
+  judged again at global route.
+- The derivative has 6,820 hold buffers against the base's 6,019, 2,191 of them
+  on port-input paths. Its views cannot be mixed with the base's, since both
+  abstracts name the macro `eru`, and no ECO revision exists on its outline.
 
 ## Building
 
@@ -133,13 +152,15 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   the placed netlist with the RTL, the early sign-off on the placed DEF, and the
   floorplan check, the scan shift simulation, the four-state reset check,
   the testbench's credit monitor and the routing trial of the committed
-  abstract, each with its bad-input cases. The credit
+  abstract, each with its bad-input cases, then the compact derivative's
+  floorplan and placement, its early sign-off and its floorplan check. The credit
   monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
-- `make signoff` builds the base and both ECO revisions to GDS with their
-  hand-off views, and runs the whole sign-off and the own checks on each
-  (`make signoff-eru`, `signoff-eco_a`, `signoff-eco_b` for one revision).
+- `make signoff` builds the base, both ECO revisions and the compact
+  derivative to GDS with their hand-off views, and runs the whole sign-off and
+  the own checks on each (`make signoff-eru`, `signoff-eco_a`, `signoff-eco_b`,
+  `signoff-eru_compact` for one level).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
   revision's equivalence, and every revision's model comparison and routing
   trial.
@@ -151,9 +172,9 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   (`make handoff-eru` for the base alone), and `make views-eru` copies the
   abstract and pin order into `views/eru/`. `make check-abstract-test` shows
   the abstract's check rejecting damaged copies.
-- `make check-trial` routes each revision's abstract in a trial top, and
+- `make check-trial` routes each level's abstract in a trial top, and
   `make check-trial-test` shows the trial passing the committed base abstract
-  and failing two damaged copies.
+  and failing two damaged copies and two routed trials with one net damaged.
 - `make eco_a` builds ECO revision a from the routed base: the patched sources
   in `build/eco_a/src`, their synthesis, and the changed layout with its GDS
   and picture in `build/eco_a/flow`. `make equivalence-eco_a` proves its final
@@ -163,6 +184,12 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   `make eco-count-test` shows the count rejecting a change over its budget.
 - `make fix` mends the last hold and removal misses on the routed layout, and
   `make hold-report` counts the hold buffers by class.
+- `make compact` builds the compact derivative to GDS in `build/eru_compact/flow`
+  from the base's synthesized netlist, with `flow/settings_eru_compact.tcl`
+  read after the base's settings. `make compact-band` counts the nets that
+  cross each SRAM channel at global route, `make check-floorplan-compact` and
+  `make hold-report-compact` run the floorplan check and the hold-buffer count
+  on it, and `make handoff-eru_compact` builds its views.
 
 Build results go to `build/`, which may be a link to a cache folder.
 `make picture` makes `runs/layout.png` from the final layout (ImageMagick).
@@ -174,11 +201,11 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench, SRAM simulation models and reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout stages and settings |
+| `flow/` | layout stages, the base's settings and the compact derivative's |
 | `eco/` | ECO revisions as patches to the frozen sources, and their make include |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/`, `tests/` | own checks and their test cases |
 | `doc/` | specification, plan, design review, hand-off views, integration and closure notes |
-| `views/` | committed abstract and pin order of each revision (generated) |
+| `views/` | committed abstract and pin order of each level (generated) |
 | `runs/` | run records and pictures |
