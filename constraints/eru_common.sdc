@@ -33,12 +33,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # two-flop synchronizer. Each path into clk_core is bounded to one core period
 # and its hold is not checked.
 set ahb_crossing [get_cells u_ahb.*_xing*]
-set_max_delay 1000 -ignore_clock_latency -from $ahb_crossing -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $ahb_crossing -to [get_clocks clk_core]
 set_false_path -hold -from $ahb_crossing -to [get_clocks clk_core]
 
 # Completion, ready and read data return into clk_ahb the same way, under the
 # same bound and without a hold check.
 set core_crossing [get_cells u_table.*_xing*]
-set_max_delay 1000 -ignore_clock_latency -from $core_crossing -to [get_clocks clk_ahb]
+set_max_delay $core_period -ignore_clock_latency -from $core_crossing -to [get_clocks clk_ahb]
 set_false_path -hold -from $core_crossing -to [get_clocks clk_ahb]
 

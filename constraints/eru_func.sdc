@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] eru_period.sdc]
+
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ahb -period 2500 [get_ports clk_ahb]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks clk_ahb]
@@ -22,7 +24,7 @@ source [file join [file dirname [info script]] eru_common.sdc]
 # clock. Its paths are bounded to one core period and their removal is not
 # checked. Shift mode times it as a core input instead, through the bypass.
 set release_flops [get_cells {u_core_reset.release_* u_core_reset_ahb.release_*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $release_flops
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $release_flops
 set_false_path -hold -from [get_ports rst_core_n] -to $release_flops
 
 # PORT BUDGETS
@@ -48,10 +50,11 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan
-set_input_delay {*}$core -max 300 $scan_core_inputs
+# Scan: 30% of the core period
+set scan_core_budget [expr {0.3 * $core_period}]
+set_input_delay {*}$core -max $scan_core_budget $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max 300 $scan_core_outputs
+set_output_delay {*}$core -max $scan_core_budget $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
 set_input_delay {*}$fabric -max 750 $scan_ahb_inputs
 set_input_delay {*}$fabric -min 0 $scan_ahb_inputs

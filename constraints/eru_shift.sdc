@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] eru_period.sdc]
+
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ahb -period 10000 [get_ports clk_ahb]

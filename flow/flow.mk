@@ -5,7 +5,7 @@ PYTHON ?= python3
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_common.sdc
+SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_common.sdc constraints/eru_period.sdc
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/keepout.tcl flow/scan_swap.tcl flow/io_pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl

@@ -23,9 +23,9 @@ handoff: $(REVISIONS:%=handoff-%)
 # the timing models only.
 HANDOFF_SDC := $(HANDOFF_DIR)/sdc/eru_func.sdc
 
-$(HANDOFF_SDC): constraints/eru_func.sdc constraints/eru_common.sdc
+$(HANDOFF_SDC): constraints/eru_func.sdc constraints/eru_common.sdc constraints/eru_period.sdc
 	@mkdir -p $(@D)
-	cp constraints/eru_func.sdc $@
+	cp constraints/eru_func.sdc constraints/eru_period.sdc $(@D)/
 	sed '/^set_driving_cell/d' constraints/eru_common.sdc > $(@D)/eru_common.sdc
 	! grep -n set_driving_cell $@ $(@D)/eru_common.sdc
 
@@ -60,7 +60,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_SDC) f
 	$$(call handoff_timed,model_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_CORNER=$$* ERU_SDC=$(HANDOFF_SDC) \
 	  $(PNR) flow/handoff_model.tcl,$$(@D)/logs/model_$$*.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/eru_%.sdc constraints/eru_common.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/eru_%.sdc constraints/eru_common.sdc constraints/eru_period.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
   $(HANDOFF_DIR)/$(1)/$(1)_fast.spef flow/handoff_sdc.tcl flow/views.tcl $(HANDOFF_SCRIPTS)
 	$$(call handoff_timed,sdc_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_MODE=$$* \
 	  $(PNR) flow/handoff_sdc.tcl,$$(@D)/logs/sdc_$$*.log)

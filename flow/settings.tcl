@@ -7,6 +7,11 @@ set func_sdc constraints/eru_func.sdc
 set shift_sdc constraints/eru_shift.sdc
 set threads 4
 
+# CLOCKS
+# Functional core period in ps. The constraints read it from
+# ERU_CORE_PERIOD_PS, which is set below once a level's settings are read.
+set core_period_ps 1000
+
 # LIBRARIES
 set vt_flavours {LVT RVT SLVT}
 # SLVT cells stay at or below this share, for the slice's leakage.
@@ -154,8 +159,9 @@ set route_threads 8
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # DERIVATIVE LEVELS
-# A derivative with its own outline names its settings file in ERU_SETTINGS.
-# That file sets only what depends on the outline, and its own build folder.
+# A derivative names its settings file in ERU_SETTINGS. That file sets only
+# what differs from the base (its outline or its clock) and its own build folder.
 if {[info exists ::env(ERU_SETTINGS)] && $::env(ERU_SETTINGS) ne ""} {
   source $::env(ERU_SETTINGS)
 }
+set ::env(ERU_CORE_PERIOD_PS) $core_period_ps

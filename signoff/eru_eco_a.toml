@@ -12,10 +12,12 @@ gds = "$layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["build/eco_a/src/constraints/eru_func.sdc"]
+vars = { ERU_CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["build/eco_a/src/constraints/eru_shift.sdc"]
+vars = { ERU_CORE_PERIOD_PS = "1000" }
 
 [[macro]]
 name = "fakeram_256x128"
