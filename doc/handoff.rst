@@ -1,12 +1,15 @@
 Jarrah-ERU hand-off views
 =========================
 
-The top takes Jarrah-ERU as one hard macro, ``eru``, of 198.72 x 395.28 um
-(the base and its ECO revisions) or 192.564 x 346.68 um (the compact
+The top takes Jarrah-ERU as one hard macro of 198.72 x 395.28 um (the base,
+its ECO revisions and the fast derivative) or 192.564 x 346.68 um (the compact
 derivative), with its pins on the west, east and north edges and its supplies on
-M7 straps. For each revision and the derivative we build the views that the
-integrator needs from its routed layout. The cell, port and pin names are the same in
-every revision, so the top can take one revision's views in place of another's.
+M7 straps. For each revision and derivative we build the views that the
+integrator needs from its routed layout. The port and pin names are the same at
+every level. The base and its ECO revisions share the cell name ``eru``, so the
+top can take one revision's views in place of another's. Each derivative's
+views carry its own cell name, so that they can stand in one library with the
+base's (see `Cell names`_).
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +34,12 @@ every revision, so the top can take one revision's views in place of another's.
      - ``build/eru_compact/flow``
      - ``make handoff-eru_compact``
      - ``views/eru_compact/``
+   * - ``eru_fast`` (derivative, 1.2 GHz)
+     - ``build/eru_fast/flow``
+     - ``make handoff-eru_fast``
+     - ``views/eru_fast/``
 
-``make handoff`` builds all four. Each target reads ``6_final.odb``,
+``make handoff`` builds all five. Each target reads ``6_final.odb``,
 ``6_final.def`` and ``6_final.gds`` of its layout folder and writes the views to
 ``build/handoff/REV/``, with a log and the wall time of each step in ``logs/``.
 ``make views-REV`` copies the abstract and the pin order into ``views/REV/``,
@@ -50,8 +57,8 @@ Views
      - built from
      - committed
    * - ``REV.gds``
-     - layout, top cell ``eru``
-     - copy of ``6_final.gds``
+     - layout, top cell named as in `Cell names`_
+     - copy of ``6_final.gds``, its top cell renamed for a derivative
      - no
    * - ``REV.v``
      - netlist without supply connections, fill and tap cells
@@ -70,7 +77,7 @@ Views
      - extraction of ``6_final.odb``
      - no
    * - ``REV_slow.lib``, ``REV_fast.lib``
-     - timing models, cell ``eru`` in library ``REV_slow`` or ``REV_fast``
+     - timing models, the level's cell in library ``REV_slow`` or ``REV_fast``
      - ``6_final.odb``, the corner's SPEF, the functional constraints
      - no
    * - ``REV_func.sdc``, ``REV_shift.sdc``
@@ -82,6 +89,124 @@ The abstract and the pin order carry no date, and the same layout gives the
 same files byte for byte. Their first line names the make target and the layout
 that made them. The GDS holds the SRAMs as empty cells, since the kit has no
 layout for the fakeram macros, so the top's GDS merge must supply them.
+
+Cell names
+----------
+
+We set the cell name at hand-off. The layouts, the sign-off and the
+equivalence checks keep the top module ``eru`` at every level, since the
+sign-off's design description names that top for each of them. Only a
+derivative's hand-off views take its own name, and the rename changes nothing
+but the name in text or in the GDS cell table. A check shows each renamed view
+equal to the view that the layout gives, apart from the name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell name in the views
+   * - ``eru``
+     - ``eru``
+   * - ``eru_eco_a``
+     - ``eru``
+   * - ``eru_eco_b``
+     - ``eru``
+   * - ``eru_compact``
+     - ``eru_compact``
+   * - ``eru_fast``
+     - ``eru_fast``
+
+The ECO revisions keep ``eru`` because they replace the base. The top swaps
+their views for the base's without touching its netlist. The derivatives stand
+beside the base in one library, so each needs a name of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - where the name stands
+     - how it is set
+   * - ``REV.gds``
+     - top cell
+     - the layout's GDS read and written again with the top renamed, with
+       KLayout's Python module (``scripts/gds_rename.py``)
+   * - ``REV.lef``
+     - ``MACRO``, ``FOREIGN`` and ``END`` lines
+     - edited after the abstract is written
+   * - ``REV.v``
+     - ``module`` line
+     - edited after the netlist is written
+   * - ``REV_slow.lib``, ``REV_fast.lib``
+     - ``cell`` group
+     - ``write_timing_model -cell_name``
+   * - ``REV_slow.spef``, ``REV_fast.spef``
+     - ``*DESIGN`` line
+     - edited after extraction
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - ``current_design`` line
+     - edited after ``write_sdc``
+   * - ``REV.pins.csv``
+     - nowhere
+     - not renamed
+
+For a derivative, each step also keeps the view as the layout names it in
+``build/handoff/REV/unrenamed/``. The model is written twice, once under each
+name. The model, constraint and model comparison sessions read the unrenamed
+SPEF, because the reader warns about a SPEF written for another design, and
+that warning would hide among real ones.
+
+The fast derivative's steps run with its settings file and a core period of
+833 ps in their environment, so its SDC and models are for the 1.2 GHz clock.
+The project's settings pass the period of the level's settings file to the
+constraints over any value already in the environment, so the period given
+alone would not reach them. The hand-off stops if ``clk_core`` in a level's
+functional SDC does not have that level's period (1000 ps for every other
+level).
+
+Rename check
+~~~~~~~~~~~~
+
+``make handoff-REV`` runs ``scripts/rename_check.py`` for each level whose
+cell name is not ``eru``. It fails unless:
+
+- the renamed GDS has one top cell, with the level's name, and, once the
+  layout's top is given that name in memory, holds the same cells, layers,
+  shapes, instances and database unit as the layout's ``6_final.gds``
+  (KLayout's layout comparison);
+- each text view has the same lines as its unrenamed copy, except the lines
+  that name the cell, each of which occurs once and differs in the name only;
+- no other line names ``eru``.
+
+A view that is missing or cannot be read fails the check as well.
+
+``make check-rename-test`` runs the check on the compact derivative's views
+and on eight damaged copies of them (``tests/cases/rename_*``), each of which
+must fail for the reason that its ``# expect:`` line gives, and on a missing
+view:
+
+- the abstract declared ``CLASS CORE``, or missing one obstruction rectangle;
+- the netlist's module, the slow model's cell or the slow SPEF's design still
+  named ``eru``;
+- the functional SDC with ``clk_core`` at 833 ps;
+- the GDS with one M1 box more, or with its top cell named ``eru`` again.
+
+On the compact derivative's finished layout the check passed all nine views.
+The GDS holds 231 cells, 39 layers and 852,447 shapes. The abstract has 62,711
+lines, three of them naming the cell. The netlist, the models, the SPEF files
+and the SDC files each name it once. All eight damaged copies and the missing
+view were rejected for their expected reasons. With its views renamed, the
+derivative also passed ``make check-models-eru_compact`` (2,480 port slacks at
+each corner, largest difference 1.4 ps at the slow corner and 0.6 ps at the
+fast one) and ``make check-trial-eru_compact`` (1,248 pins reached, 1,248
+nets routed, no violation). Its committed abstract changed in the three name
+lines alone, and its pin order did not change.
+
+The base's views, rebuilt with the same scripts, came out byte for byte as
+before. ``eru.lef`` and ``eru.pins.csv`` equal the committed ones, and the
+netlist, models and SDC files equal those of the earlier build.
+``make check-abstract-test``, ``make check-models-test`` and
+``make check-trial-test`` passed on the base afterwards. The fast derivative's
+views are not built yet.
 
 Abstract
 --------
@@ -226,13 +351,14 @@ west and east edges, except for a corridor along each side pin as wide as the
 pin's window. Those guards lie under the abstract's M4 obstruction anyway, and
 its windows are cut as in the base: 1,248 windows, clear of other nets' metal,
 with 3,346 shapes of the pins' own nets, and 87 rectangles cut into 2,248
-pieces. The abstract is 2,423,380 bytes and 62,711 lines.
+pieces. The abstract is 2,423,404 bytes and 62,711 lines (2,423,380 bytes
+under the cell name ``eru``).
 
 Checks
 ~~~~~~
 
 Every build reads the abstract back with the technology and cell LEFs and the
-netlist, and fails unless its pins and the netlist's ports agree in name and
+netlist, under the level's cell name, and fails unless its pins and the netlist's ports agree in name and
 direction, both supplies are present, and no pin or M1 to M4 obstruction
 enters the keep-out. ``make check-abstract-test`` shows that check reject four
 damaged copies of the base abstract (``tests/cases/abstract_*.sed``).

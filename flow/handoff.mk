@@ -1,10 +1,36 @@
 HANDOFF_DIR := build/handoff
-REVISIONS := eru eru_eco_a eru_eco_b eru_compact
+REVISIONS := eru eru_eco_a eru_eco_b eru_compact eru_fast
 LAYOUT_eru := $(FLOW_DIR)
 LAYOUT_eru_eco_a := build/eco_a/flow
 LAYOUT_eru_eco_b := build/eco_b/flow
 LAYOUT_eru_compact := build/eru_compact/flow
+LAYOUT_eru_fast := build/eru_fast/flow
 HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl
+
+# CELL NAMES
+# The ECO revisions replace the base and keep its cell name. The derivatives
+# stand beside it in one library, so their views carry their own names.
+CELL_eru := eru
+CELL_eru_eco_a := eru
+CELL_eru_eco_b := eru
+CELL_eru_compact := eru_compact
+CELL_eru_fast := eru_fast
+
+# LEVEL SETTINGS
+# The fast level's views are for its 833 ps core clock. The flow's settings
+# pass the period of the level's settings file to the constraints over any
+# value in the environment, so that level's steps name its settings file as
+# well as the period. Every level's functional SDC must show its period.
+CORE_PERIOD_eru_fast := 833
+SETTINGS_eru_fast := flow/settings_eru_fast.tcl
+ENV_eru_fast := ERU_SETTINGS=$(SETTINGS_eru_fast) ERU_CORE_PERIOD_PS=$(CORE_PERIOD_eru_fast)
+
+# Views that carry the cell name, after the revision's name
+RENAMED_VIEWS := .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc
+
+# The same views as the layout names them, kept by a renamed revision in
+# unrenamed/; $(1) is the revision, $(2) the views.
+unrenamed = $(if $(filter-out eru,$(CELL_$(1))),$(foreach view,$(2),$(HANDOFF_DIR)/$(1)/unrenamed/$(1)$(view)))
 
 # Runs one view's step with its log and notes its wall time beside the views.
 define handoff_timed
@@ -14,7 +40,7 @@ define handoff_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(dir $(3))times.txt
 endef
 
-.PHONY: handoff $(REVISIONS:%=handoff-%) $(REVISIONS:%=views-%) check-abstract-test
+.PHONY: handoff $(REVISIONS:%=handoff-%) $(REVISIONS:%=views-%) check-abstract-test check-rename-test
 
 handoff: $(REVISIONS:%=handoff-%)
 
@@ -30,40 +56,64 @@ $(HANDOFF_SDC): constraints/eru_func.sdc constraints/eru_common.sdc constraints/
 	! grep -n set_driving_cell $@ $(@D)/eru_common.sdc
 
 # VIEWS OF ONE REVISION
-# $(1) is the revision, $(2) its layout folder.
+# $(1) is the revision, $(2) its layout folder, $(3) its cell name and $(4)
+# the settings in the environment of its steps.
 define handoff_revision
 handoff-$(1): $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).pins.csv \
   $(HANDOFF_DIR)/$(1)/$(1).checked $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF_DIR)/$(1)/$(1)_fast.lib \
-  $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
+  $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc \
+  $(if $(filter-out eru,$(3)),$(HANDOFF_DIR)/$(1)/$(1).renamed)
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds $(if $(filter-out eru,$(3)),scripts/gds_rename.py)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(if $(filter-out eru,$(3)),$$(call handoff_timed,gds,$(PYTHON) scripts/gds_rename.py $$< $$@ --cell $(3),$$(@D)/logs/gds.log),cp $$< $$@)
 
 $(HANDOFF_DIR)/$(1)/$(1).pins.csv: $(2)/6_final.def scripts/pin_order.py
 	$$(call handoff_timed,pins,$(PYTHON) scripts/pin_order.py $$< $$@ --target handoff-$(1),$$(@D)/logs/pins.log)
 
-$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v &: $(2)/6_final.def flow/handoff_abstract.tcl flow/views.tcl $(HANDOFF_SCRIPTS)
-	$$(call handoff_timed,abstract,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) \
-	  $(PNR) flow/handoff_abstract.tcl,$$(@D)/logs/abstract.log)
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(call unrenamed,$(1),.lef .v) &: $(2)/6_final.def \
+  flow/handoff_abstract.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+	$$(call handoff_timed,abstract,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
+	  $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/$(1)/logs/abstract.log)
 
 $(HANDOFF_DIR)/$(1)/$(1).checked: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v flow/handoff_check.tcl
 	$$(call handoff_timed,abstract_check,ERU_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef ERU_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	  $(PNR) flow/handoff_check.tcl,$$(@D)/logs/abstract_check.log)
+	  ERU_CELL=$(3) $(PNR) flow/handoff_check.tcl,$$(@D)/logs/abstract_check.log)
 	touch $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: $(2)/6_final.def flow/handoff_spef.tcl $(HANDOFF_SCRIPTS)
-	$$(call handoff_timed,spef,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) \
-	  $(PNR) flow/handoff_spef.tcl,$$(@D)/logs/spef.log)
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef $(call unrenamed,$(1),_slow.spef _fast.spef) &: \
+  $(2)/6_final.def flow/handoff_spef.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+	$$(call handoff_timed,spef,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
+	  $(PNR) flow/handoff_spef.tcl,$(HANDOFF_DIR)/$(1)/logs/spef.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_SDC) flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
-	$$(call handoff_timed,model_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_CORNER=$$* ERU_SDC=$(HANDOFF_SDC) \
-	  $(PNR) flow/handoff_model.tcl,$$(@D)/logs/model_$$*.log)
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib $(call unrenamed,$(1),_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_SDC) \
+  flow/handoff_model.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+	$$(call handoff_timed,model_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
+	  ERU_CORNER=$$* ERU_SDC=$(HANDOFF_SDC) $(PNR) flow/handoff_model.tcl,$(HANDOFF_DIR)/$(1)/logs/model_$$*.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/eru_%.sdc constraints/eru_common.sdc constraints/eru_period.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
-  $(HANDOFF_DIR)/$(1)/$(1)_fast.spef flow/handoff_sdc.tcl flow/views.tcl $(HANDOFF_SCRIPTS)
-	$$(call handoff_timed,sdc_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$$(@D) ERU_REVISION=$(1) ERU_MODE=$$* \
-	  $(PNR) flow/handoff_sdc.tcl,$$(@D)/logs/sdc_$$*.log)
+# The period check reads the clock line as write_sdc gives it.
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc $(call unrenamed,$(1),_%.sdc): constraints/eru_%.sdc constraints/eru_common.sdc \
+  constraints/eru_period.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef \
+  flow/handoff_sdc.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+	$$(call handoff_timed,sdc_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
+	  ERU_MODE=$$* $(PNR) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log)
+	@if [ $$* = func ] && ! grep -q '^create_clock -name clk_core -period $(or $(CORE_PERIOD_$(1)),1000)\.0000 ' \
+	    $(HANDOFF_DIR)/$(1)/$(1)_func.sdc; then \
+	  grep -n '^create_clock' $(HANDOFF_DIR)/$(1)/$(1)_func.sdc; \
+	  echo "$(1): clk_core in $(1)_func.sdc is not $(or $(CORE_PERIOD_$(1)),1000) ps"; exit 1; \
+	fi
+
+# RENAME CHECK
+# Each renamed view must equal the one that the layout gives apart from the
+# cell name (scripts/rename_check.py).
+$(HANDOFF_DIR)/$(1)/$(1).renamed: $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+  $(foreach view,$(RENAMED_VIEWS),$(HANDOFF_DIR)/$(1)/$(1)$(view)) $(call unrenamed,$(1),$(RENAMED_VIEWS)) \
+  scripts/rename_check.py
+	$$(call handoff_timed,rename_check,$(PYTHON) scripts/rename_check.py --cell $(3) \
+	  --view $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+	  $(foreach view,$(RENAMED_VIEWS),--view $(HANDOFF_DIR)/$(1)/unrenamed/$(1)$(view) $(HANDOFF_DIR)/$(1)/$(1)$(view)),$$(@D)/logs/rename_check.log)
+	@cat $$(@D)/logs/rename_check.log
+	touch $$@
 
 # The abstract and the pin order are committed under views/.
 views-$(1): handoff-$(1)
@@ -71,7 +121,7 @@ views-$(1): handoff-$(1)
 	cp $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).pins.csv views/$(1)/
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision),$(LAYOUT_$(revision)))))
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision),$(LAYOUT_$(revision)),$(CELL_$(revision)),$(ENV_$(revision)))))
 
 # ABSTRACT CHECK
 # The check must pass the base abstract and reject every damaged copy for the
@@ -82,7 +132,7 @@ check-abstract-test: $(HANDOFF_DIR)/eru/eru.checked
 	  name=$$(basename $$case .sed); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  sed -f $$case $(HANDOFF_DIR)/eru/eru.lef > $(HANDOFF_DIR)/cases/$$name.lef; \
-	  if ERU_LEF=$(HANDOFF_DIR)/cases/$$name.lef ERU_NETLIST=$(HANDOFF_DIR)/eru/eru.v \
+	  if ERU_LEF=$(HANDOFF_DIR)/cases/$$name.lef ERU_NETLIST=$(HANDOFF_DIR)/eru/eru.v ERU_CELL=eru \
 	      $(PNR) flow/handoff_check.tcl > $(HANDOFF_DIR)/cases/$$name.log 2>&1; then \
 	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
 	  fi; \
@@ -92,17 +142,64 @@ check-abstract-test: $(HANDOFF_DIR)/eru/eru.checked
 	  echo "$$case: rejected ($$expect)"; \
 	done
 
+# RENAME CHECK TEST
+# The check must pass the compact derivative's views and reject each damaged
+# copy of one of them for the reason that the case's '# expect:' line gives.
+# The case's '# view:' line names the view after the revision's name. A .sed
+# case edits a text view, a .py case rewrites the GDS. A view that is missing
+# must fail the check too.
+RENAME_TEST := eru_compact
+RENAME_CASES := $(HANDOFF_DIR)/cases/rename
+
+check-rename-test: $(HANDOFF_DIR)/$(RENAME_TEST)/$(RENAME_TEST).renamed
+	@for case in tests/cases/rename_*; do \
+	  name=$$(basename $${case%.*}); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  view=$(RENAME_TEST)$$(sed -n 's/^# view: //p' $$case); \
+	  if [ "$${view##*.}" = gds ]; then \
+	    unrenamed=$(LAYOUT_$(RENAME_TEST))/6_final.gds; \
+	  else \
+	    unrenamed=$(HANDOFF_DIR)/$(RENAME_TEST)/unrenamed/$$view; \
+	  fi; \
+	  rm -rf $(RENAME_CASES)/$$name && mkdir -p $(RENAME_CASES)/$$name; \
+	  case $$case in \
+	    *.sed) sed -f $$case $(HANDOFF_DIR)/$(RENAME_TEST)/$$view > $(RENAME_CASES)/$$name/$$view ;; \
+	    *.py) $(PYTHON) $$case $(HANDOFF_DIR)/$(RENAME_TEST)/$$view $(RENAME_CASES)/$$name/$$view ;; \
+	    *) echo "$$case: no rule for this kind of case"; exit 1 ;; \
+	  esac || { echo "$$case: could not be applied"; exit 1; }; \
+	  if cmp -s $(HANDOFF_DIR)/$(RENAME_TEST)/$$view $(RENAME_CASES)/$$name/$$view; then \
+	    echo "$$case: changed nothing"; exit 1; \
+	  fi; \
+	  if $(PYTHON) scripts/rename_check.py --cell $(RENAME_TEST) --view $$unrenamed $(RENAME_CASES)/$$name/$$view \
+	      > $(RENAME_CASES)/$$name/check.log 2>&1; then \
+	    cat $(RENAME_CASES)/$$name/check.log; echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(RENAME_CASES)/$$name/check.log; then \
+	    tail -20 $(RENAME_CASES)/$$name/check.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+	@if $(PYTHON) scripts/rename_check.py --cell $(RENAME_TEST) \
+	    --view $(RENAME_CASES)/missing/$(RENAME_TEST).lef $(HANDOFF_DIR)/$(RENAME_TEST)/$(RENAME_TEST).lef \
+	    > $(RENAME_CASES)/missing.log 2>&1; then \
+	  cat $(RENAME_CASES)/missing.log; echo "missing view: accepted"; exit 1; \
+	fi
+	@grep -qF "FAIL cannot read" $(RENAME_CASES)/missing.log || { cat $(RENAME_CASES)/missing.log; exit 1; }
+	@echo "missing view: rejected (cannot read)"
+
 # TIMING MODELS AGAINST FLAT TIMING
 # Each revision's model at each corner is timed in a top that holds it as its
 # one instance, and the routed layout with that corner's SPEF is timed alone,
 # both under the same port constraints of the functional mode. The worst setup
 # and hold slack of every port must agree within MODEL_TOLERANCE ps.
 MODEL_TOLERANCE := 2
-MODEL_SCRIPTS := flow/handoff_compare.tcl scripts/model_compare.py $(HANDOFF_SCRIPTS)
+MODEL_SCRIPTS := flow/handoff_compare.tcl flow/views.tcl scripts/model_compare.py $(HANDOFF_SCRIPTS)
 
 .PHONY: check-models $(REVISIONS:%=check-models-%) check-models-test
 check-models: $(REVISIONS:%=check-models-%)
 
+# $(1) is the revision, $(2) its layout folder, $(3) its cell name and $(4)
+# the settings in the environment of its steps.
 define model_revision
 check-models-$(1): $(HANDOFF_DIR)/$(1)/compare/checked
 
@@ -110,11 +207,11 @@ $(HANDOFF_DIR)/$(1)/compare/checked: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF
   $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1).v $(MODEL_SCRIPTS)
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/model_compare.py sdc $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_func.sdc \
-	  $$(@D)/ports.sdc $$(@D)/top.v
+	  $$(@D)/ports.sdc $$(@D)/top.v --top $(3)
 	@for corner in slow fast; do \
 	  for side in flat model; do \
-	    ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CORNER=$$$$corner ERU_SIDE=$$$$side \
-	      $(PNR) flow/handoff_compare.tcl > $$(@D)/$$$${side}_$$$$corner.log 2>&1 \
+	    ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
+	      ERU_CORNER=$$$$corner ERU_SIDE=$$$$side $(PNR) flow/handoff_compare.tcl > $$(@D)/$$$${side}_$$$$corner.log 2>&1 \
 	      || { tail -20 $$(@D)/$$$${side}_$$$$corner.log; echo "$(1): $$$$side timing at $$$$corner failed"; exit 1; }; \
 	  done; \
 	  echo "$(1), $$$$corner corner:"; \
@@ -124,12 +221,12 @@ $(HANDOFF_DIR)/$(1)/compare/checked: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF
 	touch $$@
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call model_revision,$(revision),$(LAYOUT_$(revision)))))
+$(foreach revision,$(REVISIONS),$(eval $(call model_revision,$(revision),$(LAYOUT_$(revision)),$(CELL_$(revision)),$(ENV_$(revision)))))
 
 # The slow model in place of the fast one, as a session with both corners
 # loaded would write it, must fail against the fast flat timing.
 check-models-test: $(HANDOFF_DIR)/eru/compare/checked
-	@ERU_LAYOUT=$(FLOW_DIR) ERU_VIEWS=$(HANDOFF_DIR)/eru ERU_REVISION=eru ERU_CORNER=fast ERU_SIDE=model \
+	@ERU_LAYOUT=$(FLOW_DIR) ERU_VIEWS=$(HANDOFF_DIR)/eru ERU_REVISION=eru ERU_CELL=eru ERU_CORNER=fast ERU_SIDE=model \
 	  ERU_MODEL=$(HANDOFF_DIR)/eru/eru_slow.lib ERU_TSV=$(HANDOFF_DIR)/eru/compare/case_slow_model.tsv \
 	  $(PNR) flow/handoff_compare.tcl > $(HANDOFF_DIR)/eru/compare/case_slow_model.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/eru/compare/case_slow_model.log; exit 1; }
@@ -152,10 +249,10 @@ TRIAL_DIR := build/trial
 .PHONY: check-trial $(REVISIONS:%=check-trial-%) check-trial-test
 check-trial: $(REVISIONS:%=check-trial-%)
 
-# $(1) is the abstract, $(2) the trial's folder.
+# $(1) is the abstract, $(2) the trial's folder, $(3) the macro's name.
 define run_trial
 	@rm -rf $(2) && mkdir -p $(2)
-	@ERU_LEF=$(1) ERU_TRIAL=$(2) $(PNR) flow/handoff_trial.tcl > $(2)/trial.log 2>&1; \
+	@ERU_LEF=$(1) ERU_TRIAL=$(2) ERU_CELL=$(3) $(PNR) flow/handoff_trial.tcl > $(2)/trial.log 2>&1; \
 	  status=$$?; grep -E '^(Trial|  no access|  open|FAIL)' $(2)/trial.log | head -40; exit $$status
 endef
 
@@ -163,7 +260,7 @@ define trial_revision
 check-trial-$(1): $(HANDOFF_DIR)/$(1)/trial/checked
 
 $(HANDOFF_DIR)/$(1)/trial/checked: $(HANDOFF_DIR)/$(1)/$(1).lef $(TRIAL_SCRIPTS)
-	$$(call run_trial,$(HANDOFF_DIR)/$(1)/$(1).lef,$$(@D))
+	$$(call run_trial,$(HANDOFF_DIR)/$(1)/$(1).lef,$$(@D),$(CELL_$(1)))
 	touch $$@
 endef
 
@@ -174,14 +271,14 @@ $(foreach revision,$(REVISIONS),$(eval $(call trial_revision,$(revision))))
 # line gives. Each routed trial with one net damaged (tests/cases/trial_*.cut)
 # must fail for that net alone.
 check-trial-test:
-	$(call run_trial,views/eru/eru.lef,$(TRIAL_DIR)/committed)
+	$(call run_trial,views/eru/eru.lef,$(TRIAL_DIR)/committed,eru)
 	@for case in tests/cases/trial_*.sed; do \
 	  name=$$(basename $$case .sed); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  mkdir -p $(TRIAL_DIR)/$$name; \
 	  sed -f $$case views/eru/eru.lef > $(TRIAL_DIR)/$$name/eru.lef; \
 	  if cmp -s views/eru/eru.lef $(TRIAL_DIR)/$$name/eru.lef; then echo "$$case: changed nothing"; exit 1; fi; \
-	  if ERU_LEF=$(TRIAL_DIR)/$$name/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name \
+	  if ERU_LEF=$(TRIAL_DIR)/$$name/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name ERU_CELL=eru \
 	      $(PNR) flow/handoff_trial.tcl > $(TRIAL_DIR)/$$name/trial.log 2>&1; then \
 	    echo "$$case: routed cleanly, should fail with '$$expect'"; exit 1; \
 	  fi; \
@@ -195,7 +292,7 @@ check-trial-test:
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  cut=$$(grep -v '^#' $$case); \
 	  mkdir -p $(TRIAL_DIR)/$$name; \
-	  if ERU_LEF=views/eru/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name ERU_TRIAL_CUT="$$cut" \
+	  if ERU_LEF=views/eru/eru.lef ERU_TRIAL=$(TRIAL_DIR)/$$name ERU_CELL=eru ERU_TRIAL_CUT="$$cut" \
 	      $(PNR) flow/handoff_trial.tcl > $(TRIAL_DIR)/$$name/trial.log 2>&1; then \
 	    echo "$$case: passed, should fail with '$$expect'"; exit 1; \
 	  fi; \

@@ -5,6 +5,7 @@ set_thread_count $threads
 set layout $::env(ERU_LAYOUT)
 set views $::env(ERU_VIEWS)
 set revision $::env(ERU_REVISION)
+set cell $::env(ERU_CELL)
 
 # DESIGN
 read_db $layout/6_final.odb
@@ -246,3 +247,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/$revision.v
+
+# CELL NAME
+name_view $views/$revision.lef $cell [list {^MACRO eru$} "MACRO $cell" \
+  {^  FOREIGN eru } "  FOREIGN $cell " {^END eru$} "END $cell"]
+name_view $views/$revision.v $cell [list {^module eru } "module $cell "]

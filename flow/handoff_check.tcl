@@ -2,18 +2,19 @@ source flow/settings.tcl
 source flow/checks.tcl
 set abstract $::env(ERU_LEF)
 set netlist $::env(ERU_NETLIST)
+set cell $::env(ERU_CELL)
 
 # READ BACK
 foreach lef $lef_files {
   read_lef $lef
 }
 read_lef $abstract
-set master [[ord::get_db] findMaster eru]
+set master [[ord::get_db] findMaster $cell]
 if {$master eq "NULL"} {
-  flow_fail "$abstract holds no macro eru"
+  flow_fail "$abstract holds no macro $cell"
 }
 read_verilog $netlist
-link_design eru
+link_design $cell
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [$master getWidth]

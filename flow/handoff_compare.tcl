@@ -1,11 +1,13 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/views.tcl
 set_thread_count $threads
 set layout $::env(ERU_LAYOUT)
 set views $::env(ERU_VIEWS)
 set revision $::env(ERU_REVISION)
 set corner $::env(ERU_CORNER)
 set side $::env(ERU_SIDE)
+set cell $::env(ERU_CELL)
 set compare $views/compare
 
 # DESIGN
@@ -16,7 +18,7 @@ foreach lib $corner_libs($corner) {
 }
 if {$side eq "flat"} {
   read_db $layout/6_final.odb
-  read_spef $views/${revision}_$corner.spef
+  read_spef [layout_spef $views $revision $cell $corner]
 } elseif {$side eq "model"} {
   # ERU_MODEL names another model, for the check's bad case.
   if {[info exists ::env(ERU_MODEL)] && $::env(ERU_MODEL) ne ""} {
@@ -25,7 +27,7 @@ if {$side eq "flat"} {
     read_liberty $views/${revision}_$corner.lib
   }
   read_verilog $compare/top.v
-  link_design eru_top
+  link_design ${cell}_top
 } else {
   flow_fail "ERU_SIDE is $side, not flat or model"
 }

@@ -1,9 +1,11 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/views.tcl
 set_thread_count $threads
 set layout $::env(ERU_LAYOUT)
 set views $::env(ERU_VIEWS)
 set revision $::env(ERU_REVISION)
+set cell $::env(ERU_CELL)
 
 # DESIGN
 read_db $layout/6_final.odb
@@ -14,4 +16,5 @@ read_db $layout/6_final.odb
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 foreach corner {slow fast} {
   write_spef $views/${revision}_$corner.spef
+  name_view $views/${revision}_$corner.spef $cell [list {^\*DESIGN "eru"$} "*DESIGN \"$cell\""]
 }

@@ -13,6 +13,7 @@ source tools/pin_access.tcl
 set_thread_count $threads
 set abstract $::env(ERU_LEF)
 set out $::env(ERU_TRIAL)
+set cell $::env(ERU_CELL)
 file mkdir $out
 
 # The margin is a multiple of every track pitch of M2 to M7 and of the row
@@ -27,9 +28,9 @@ foreach lef $lef_files {
 read_lef $abstract
 set db [ord::get_db]
 set tech [$db getTech]
-set master [$db findMaster eru]
+set master [$db findMaster $cell]
 if {$master eq "NULL"} {
-  flow_fail "$abstract holds no macro eru"
+  flow_fail "$abstract holds no macro $cell"
 }
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip eru_trial]

@@ -1,0 +1,3 @@
+# expect: still named eru
+# view: _slow.lib
+s/^  cell ("eru_[a-z_]*") {$/  cell ("eru") {/

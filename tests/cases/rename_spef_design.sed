@@ -1,0 +1,3 @@
+# expect: still named eru
+# view: _slow.spef
+s/^\*DESIGN ".*"$/*DESIGN "eru"/

@@ -1,0 +1,3 @@
+# expect: still named eru
+# view: .v
+s/^module eru_[a-z_]* /module eru /
