@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/handoff.mk
 include flow/compact.mk
+include flow/fast.mk
 include tools/equiv.mk
 include tools/sim.mk
 include eco/eco.mk
@@ -20,8 +21,8 @@ signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN,
-# ROUTING TRIAL OF THE COMMITTED ABSTRACT, AND THE COMPACT DERIVATIVE'S
-# PLACEMENT, EARLY SIGN-OFF AND FLOORPLAN
+# ROUTING TRIAL OF THE COMMITTED ABSTRACT, AND EACH DERIVATIVE'S PLACEMENT,
+# EARLY SIGN-OFF AND FLOORPLAN
 test: signoff-function
 	$(MAKE) place
 	$(MAKE) equivalence equivalence-test
@@ -29,33 +30,77 @@ test: signoff-function
 	$(MAKE) check-floorplan-test hold-report-test eco-count-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 	$(MAKE) check-trial-test
+	$(MAKE) -j 2 --output-sync=recurse derivatives-placed
+
+# The derivatives share nothing after synthesis, so CI places them side by side.
+.PHONY: derivatives-placed compact-placed fast-placed
+derivatives-placed: compact-placed fast-placed
+compact-placed:
 	$(MAKE) compact-place
 	$(MAKE) compact-early
 	$(MAKE) check-floorplan-compact
+fast-placed:
+	$(MAKE) fast-place
+	$(MAKE) fast-early
+	$(MAKE) check-floorplan-fast
 
 # FULL SIGN-OFF
-# The base and each ECO revision are built to GDS with their hand-off views, and
-# each gets the whole sign-off and the own checks: for an ECO revision also the
-# equivalence of its final netlist with its patched RTL, and for every revision
-# the timing models against flat timing (both added after release 1.0, whose
-# run had them run by hand on the same build), and the routing trial of its
-# abstract at a top (added for release 1.0.1). The compact derivative gets the
-# base's checks on its own layout (added for release 1.1). Every check runs even
-# when an earlier one fails, and the target fails if any did.
+# Every level is built to GDS with its hand-off views, and gets the whole
+# sign-off and the own checks. The base has the floorplan, scan shift,
+# four-state reset, alternating case and hold buffer checks, an ECO revision the
+# equivalence of its final netlist with its patched RTL, each derivative the
+# base's checks on its own layout, and every level the timing models against
+# flat timing and the routing trial of its abstract at a top. Every check runs
+# even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+#
+# `make signoff` builds every level's layout and views first, one after the
+# other, then runs SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES cores
+# each, and then the own checks, which share the simulator's build folders.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-eru $(addprefix signoff-,$(ECO_REVISIONS)) signoff-$(COMPACT)
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 4
+SIGNOFF_LEVELS := eru $(addprefix eru_,$(ECO_REVISIONS)) $(COMPACT) $(FAST)
+LAYOUT_TARGET_eru := final
+LAYOUT_TARGET_eru_compact := compact
+LAYOUT_TARGET_eru_fast := fast
+$(foreach revision,$(ECO_REVISIONS),$(eval LAYOUT_TARGET_eru_$(revision) := $(revision)))
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-inputs-,$(SIGNOFF_LEVELS)) \
+  $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix own-checks-,$(SIGNOFF_LEVELS))
 
 signoff:
-	@failed=""; \
-	for revision in eru $(ECO_REVISIONS) $(COMPACT); do \
-	  $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every revision passed"
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-inputs-$$level || exit 1; \
+	done
+	@mkdir -p build/signoff
+	@rm -f build/signoff/failed.txt
+	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
+	  'if $(MAKE) --no-print-directory signoff-run-LEVEL > build/signoff/LEVEL.log 2>&1; \
+	   then tail -1 build/signoff/LEVEL.log; \
+	   else tail -3 build/signoff/LEVEL.log; echo "LEVEL signoff" >> build/signoff/failed.txt; fi'
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory own-checks-$$level || echo "$$level own checks" >> build/signoff/failed.txt; \
+	done
+	@if [ -s build/signoff/failed.txt ]; then echo "signoff failed:"; cat build/signoff/failed.txt; exit 1; fi
+	@echo "signoff: every level passed"
 
-signoff-eru: final handoff-eru
+# One level alone
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	@$(MAKE) --no-print-directory signoff-inputs-$*
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eru || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-run-$* || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks-$* || failed="$$failed own checks"; \
+	if [ -n "$$failed" ]; then echo "$* failed:$$failed"; exit 1; fi
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-inputs-$(level): $(LAYOUT_TARGET_$(level)) handoff-$(level)))
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# OWN CHECKS OF EACH LEVEL
+own-checks-eru:
+	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
@@ -65,25 +110,34 @@ signoff-eru: final handoff-eru
 	$(MAKE) check-trial-eru check-trial-test || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru failed:$$failed"; exit 1; fi
 
-$(addprefix signoff-,$(ECO_REVISIONS)): signoff-%: % handoff-eru_%
+$(addprefix own-checks-eru_,$(ECO_REVISIONS)): own-checks-eru_%:
 	@failed=""; \
-	$(SIGNOFF) run signoff/eru_$*.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eru_$* || failed="$$failed signoff"; \
 	$(MAKE) check-$* || failed="$$failed own checks"; \
 	$(MAKE) equivalence-$* || failed="$$failed equivalence"; \
 	$(MAKE) check-models-eru_$* || failed="$$failed check-models"; \
 	$(MAKE) check-trial-eru_$* || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
-signoff-$(COMPACT): compact handoff-$(COMPACT)
+own-checks-$(COMPACT):
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(COMPACT).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan-compact || failed="$$failed check-floorplan"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(COMPACT_DIR)/6_final.v SCAN_DIR=build/$(COMPACT)/scan || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) hold-report-compact || failed="$$failed hold-report"; \
 	$(MAKE) check-models-$(COMPACT) || failed="$$failed check-models"; \
 	$(MAKE) check-trial-$(COMPACT) || failed="$$failed check-trial"; \
+	$(MAKE) check-rename-test || failed="$$failed check-rename-test"; \
 	if [ -n "$$failed" ]; then echo "$(COMPACT) failed:$$failed"; exit 1; fi
+
+own-checks-$(FAST):
+	@failed=""; \
+	$(MAKE) check-floorplan-fast || failed="$$failed check-floorplan"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FAST_DIR)/6_final.v SCAN_DIR=build/$(FAST)/scan || failed="$$failed check-scan"; \
+	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) hold-report-fast || failed="$$failed hold-report"; \
+	$(MAKE) check-models-$(FAST) || failed="$$failed check-models"; \
+	$(MAKE) check-trial-$(FAST) || failed="$$failed check-trial"; \
+	if [ -n "$$failed" ]; then echo "$(FAST) failed:$$failed"; exit 1; fi
 
 # OWN CHECKS
 # The alternating growth case passes at 100.00 segments per 100 cycles but stays out of the sign-off
@@ -103,8 +157,12 @@ check-credit-model:
 	  echo "credit model accepted the accounting that releases on every strip"; exit 1; \
 	else echo "credit model rejected the accounting that releases on every strip"; fi
 
-# PICTURE FOR THE README
-# runs/layout.png is generated from the final layout's picture by this target.
+# PICTURES FOR THE README
+# runs/layout.png and runs/layout_LEVEL.png, for each derivative whose layout
+# differs from the base's, are generated from the final layouts' pictures by
+# this target.
 .PHONY: picture
-picture: $(FLOW_DIR)/6_final.png
-	convert $< -resize 300x runs/layout.png
+picture: $(FLOW_DIR)/6_final.png $(COMPACT_DIR)/6_final.png $(FAST_DIR)/6_final.png
+	convert $(FLOW_DIR)/6_final.png -resize 300x runs/layout.png
+	convert $(COMPACT_DIR)/6_final.png -resize 300x runs/layout_$(COMPACT).png
+	convert $(FAST_DIR)/6_final.png -resize 300x runs/layout_$(FAST).png
