@@ -29,7 +29,7 @@ test: signoff-function
 	$(MAKE) early
 	$(MAKE) check-floorplan-test hold-report-test eco-count-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
-	$(MAKE) check-trial-test
+	$(MAKE) check-trial-test check-dropin-test
 	$(MAKE) -j 2 --output-sync=recurse derivatives-placed
 
 # The derivatives share nothing after synthesis, so CI places them side by side.
@@ -137,6 +137,7 @@ own-checks-$(FAST):
 	$(MAKE) hold-report-fast || failed="$$failed hold-report"; \
 	$(MAKE) check-models-$(FAST) || failed="$$failed check-models"; \
 	$(MAKE) check-trial-$(FAST) || failed="$$failed check-trial"; \
+	$(MAKE) check-dropin-fast || failed="$$failed check-dropin"; \
 	if [ -n "$$failed" ]; then echo "$(FAST) failed:$$failed"; exit 1; fi
 
 # OWN CHECKS

@@ -66,3 +66,36 @@ $(FAST_DIR)/reports/hold_buffers.rpt: $(FAST_DIR)/6_final.def scripts/hold_buffe
 	$(PYTHON) scripts/hold_buffers.py $(FAST_DIR)/6_final.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# DROP-IN CHECK
+# The speed grade stands in the base's place, so its abstract's size and pin
+# shapes and its pin order must equal the base's committed ones.
+DROPIN_BASE := views/eru/eru.lef views/eru/eru.pins.csv
+DROPIN_CASES := build/$(FAST)/dropin_cases
+
+.PHONY: check-dropin-fast check-dropin-test
+check-dropin-fast: $(HANDOFF_DIR)/$(FAST)/$(FAST).lef $(HANDOFF_DIR)/$(FAST)/$(FAST).pins.csv scripts/dropin_check.py
+	$(PYTHON) scripts/dropin_check.py $(DROPIN_BASE) $(HANDOFF_DIR)/$(FAST)/$(FAST).lef $(HANDOFF_DIR)/$(FAST)/$(FAST).pins.csv
+
+# The committed views must pass, and each damaged copy (tests/cases/dropin_*.sed)
+# must fail for the reason that its '# expect:' line gives.
+check-dropin-test: scripts/dropin_check.py
+	$(PYTHON) scripts/dropin_check.py $(DROPIN_BASE) views/$(FAST)/$(FAST).lef views/$(FAST)/$(FAST).pins.csv
+	@mkdir -p $(DROPIN_CASES)
+	@for case in tests/cases/dropin_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  view=$$(sed -n 's/^# view: //p' $$case); \
+	  lef=views/$(FAST)/$(FAST).lef; pins=views/$(FAST)/$(FAST).pins.csv; \
+	  damaged=$(DROPIN_CASES)/$$name$$view; \
+	  sed -f $$case views/$(FAST)/$(FAST)$$view > $$damaged; \
+	  if cmp -s views/$(FAST)/$(FAST)$$view $$damaged; then echo "$$case: changed nothing"; exit 1; fi; \
+	  case $$view in .lef) lef=$$damaged ;; .pins.csv) pins=$$damaged ;; *) echo "$$case: no view"; exit 1 ;; esac; \
+	  if $(PYTHON) scripts/dropin_check.py $(DROPIN_BASE) $$lef $$pins > $(DROPIN_CASES)/$$name.log 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(DROPIN_CASES)/$$name.log; then \
+	    cat $(DROPIN_CASES)/$$name.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
