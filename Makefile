@@ -54,9 +54,10 @@ fast-placed:
 # even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 #
-# `make signoff` builds every level's layout and views first, one after the
-# other, then runs SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES cores
-# each, and then the own checks, which share the simulator's build folders.
+# `make signoff` builds every level's layout and views first, SIGNOFF_JOBS steps
+# at a time, then runs SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES
+# cores each, and then the own checks one level after the other, since they
+# share the simulator's build folders.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 4
@@ -70,9 +71,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval LAYOUT_TARGET_eru_$(revision) := $(re
   $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix own-checks-,$(SIGNOFF_LEVELS))
 
 signoff:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-inputs-$$level || exit 1; \
-	done
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-inputs-,$(SIGNOFF_LEVELS))
 	@mkdir -p build/signoff
 	@rm -f build/signoff/failed.txt
 	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
