@@ -384,3 +384,140 @@ exist within its area goal. The base keeps 46%.
        ``rst_core_n``) at 0.273 um on average, with pins on M4 tracks 5 or 6
        tracks apart, at the same heights on both edges.
      - the pin order view and the routing trial of the derivative's abstract
+
+Speed grade
+-----------
+
+The plan's section on the speed grade was first read against the requirements
+and the rest of the plan, and the budgets were recomputed at 0.833 ns (FG1 to
+FG4, whose fixes the plan took before it was written down here). Once written,
+the section was read by one reviewer who had no part in it and had only the
+requirements and the plan, hunting faults against the budgets (FG5 to FG14).
+The reviewer recomputed the port budgets (453, 303, 1,175 and 250 ps), the
+port-skew window (41.7 ps), the lost 167 ps against -50.1 ps in run r23, the
+starting utilization (46.41%), the room for a new synthesis (about 70 um2), the
+die area and the latency count, and found them correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FG1
+     - The base starts at 46.41%, with about 10,790 um2 of cells in a core of
+       76,647 um2 less the keep-out, so 46.5% leaves only about 70 um2. A
+       netlist synthesized for 0.833 ns that grows by 5% starts near 47.1%, and
+       a check held to a figure derived from that netlist would pass it.
+     - serious
+     - The speed grade is held to the slice's 46% within half a point, starts
+       from the base's netlist, and gets its speed from the threshold mix and
+       from sizing in the repairs after placement.
+     - ``check-floorplan-fast`` in CI and in ``make signoff`` (46.41%)
+   * - FG2
+     - The plan quoted the key compare's slack from the derivative (+107.4 ps)
+       as the base's (+116.9 ps).
+     - minor
+     - Every figure names its level and run, and the closure starts by timing
+       the base's routed layout at 0.833 ns, with the failing paths listed by
+       group.
+     - run r23
+   * - FG3
+     - 833 - 500 - 30 = 303 ps is the whole egress input budget from the mean
+       clock arrival to the capture of ``out_ready`` in ``u_egress.read_sel``.
+       Logic sized to 303 ps fails by 20 ps or more, since the register's
+       setup, its clock's early derate and its offset from the mean come out of
+       it.
+     - minor
+     - The plan states what the budget includes.
+     - the egress group in run r23 and in the closure runs
+   * - FG4
+     - The bench measures a first-segment latency of 20 cycles, which is also
+       the cap, so a patch cannot add a stage.
+     - minor
+     - An RTL patch, if one is needed, keeps the measured latency at 20 cycles.
+       None was needed.
+     - the locked testbench's latency goal in the speed grade's sign-off
+   * - FG5
+     - The port-skew window of 41.7 ps less the base's 18.2 ps leaves 23.5 ps
+       for moving the port registers' clocks, against misses of 50.1 and
+       46.4 ps. The egress launch registers, which stay early, are port
+       registers too.
+     - serious
+     - Clock moves are capped at the room that the window leaves, and the rest
+       must come from sizing and threshold. The layout at 0.833 ns closed
+       without moving any port register by hand.
+     - the sign-off's port-skew check at 41.7 ps
+   * - FG6
+     - Moving a capture clock later costs as much hold at FF, where the base
+       has 6.9 ps, and faster cells on the port cones shorten their short
+       branches too.
+     - serious
+     - The plan gives the ports' minimum delay (0 at the mean arrival), a
+       clock may move only where hold at FF keeps the move plus 8 ps, and hold
+       is repaired and checked at FF after every stage. Hold buffers are
+       counted by class in every run.
+     - the sign-off's hold check at FF; the hold report of each run
+   * - FG7
+     - The plan did not say which function the speed grade carries. ECO a and
+       b work on the base's routed layout and cannot run on a new one, so the
+       speed grade is not a drop-in for the ECO revisions.
+     - serious
+     - The plan and the integration notes state that the speed grade has the
+       base's function, that of release 1.0.1 without ECO a or b.
+     - the sign-off's equivalence of the speed grade's layout netlist with the
+       synthesized netlist, and its bench on the netlist
+   * - FG8
+     - The register-to-register budget of 803 ps left out the setup, skew and
+       derate, and the egress figure of 223 ps was read as leaving out the
+       early derate.
+     - minor
+     - The plan lists what each budget holds, and states that the 54 ps offset
+       is measured on the derated clock path.
+     - the closure runs' worst paths
+   * - FG9
+     - The groups added up to 94 of the 95 failing endpoints, and the SRAM
+       inputs and the scan ports were missing.
+     - minor
+     - The table adds the endpoint within ``u_table`` (-1.4 ps), the key SRAMs'
+       address pins (+37.3 ps) and the scan ports in ``func`` (+259.7 ps). The
+       clock gates' enables from ``out_ready`` are among the 12 egress
+       endpoints. ``scan_en`` is held at 0 in ``func`` and timed in ``shift``.
+     - run r23
+   * - FG10
+     - The figures through the SRAMs rest on typical-only views, and hold into
+       and out of them at FF has no model of that corner.
+     - minor
+     - The plan marks them as estimates.
+     - not covered: no SRAM model of the slow or fast corner exists
+   * - FG11
+     - The crossbar's first to second stage has +2.3 ps in the base at
+       0.833 ns and was not a hot spot, though a new placement can lose that.
+     - minor
+     - The plan lists it as a hot spot, and notes that no stage can be added.
+     - the closure runs' worst paths by group
+   * - FG12
+     - The minimum reset is given in cycles of each clock. An integrator who
+       counts only 16 core cycles at 0.833 ns (13.3 ns) would fall short of
+       the 8 AHB cycles (20 ns).
+     - minor
+     - The integration notes give the minimum in nanoseconds for each grade:
+       both counts must hold, so 20 ns at the AHB's 2.5 ns clock.
+     - not tested at the speed grade's clock: the bench is cycle-based
+   * - FG13
+     - The synchronizers into ``clk_core`` lose 167 ps of resolution time, so
+       their MTBF falls.
+     - minor
+     - Listed as open. The kit's Liberty gives no resolution time constant.
+     - not covered
+   * - FG14
+     - The basis of the power and IR-drop estimates was unstated: the
+       sign-off takes the SRAMs at the specification's fixed powers, not at the
+       measured 74.1 mW.
+     - minor
+     - The plan states the basis, and the figures come from the sign-off's
+       power and IR checks on the speed grade's layout.
+     - the sign-off's power and IR checks

@@ -392,3 +392,192 @@ Hot spots
   less room beside the port registers.
 - The side pins at a 0.273 um pitch, where the port buffers and registers of
   512 bits a side crowd the edges.
+
+Speed grade
+-----------
+
+``eru_fast`` is a faster bin of the slice for a 1.2 GHz core. It is the base's
+synthesized netlist, scan, clock gates and flops, laid out for a core period of
+0.833 ns in the base's outline: the same die, pins in the same order and on the
+same sides, the same macro band and keep-out. An integrator can therefore put
+it in the base's place. Its function is the base's, that of release 1.0.1
+without ECO a or b, whose stages work on the base's routed layout and cannot
+run on another one. The RTL stays frozen, and the speed comes from the
+threshold mix and from sizing in the repairs after placement. The layout runs
+the base's stage scripts with a settings file of its own, which sets the core
+period and its build folder.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty, setup / hold
+   * - ``clk_core``
+     - 0.833 ns
+     - 10 ns
+     - 30 / 8 ps
+   * - ``clk_ahb``
+     - 2.5 ns
+     - 10 ns
+     - 75 / 8 ps
+
+Both modes keep the 5% OCV derate, and the SRAMs keep their 10%. One set of
+constraints serves every level. The core period is a variable (in ps) that the
+sign-off passes for each mode and the flow takes from its settings, and the
+bounds of one core period follow it: the AHB crossings, the core's return
+crossings and ``rst_core_n`` to the release flops (833 ps), and the scan ports'
+30% (250 ps). At 1.0 ns the constraints give exactly the base's values.
+
+The port budgets stay in nanoseconds (0.35 ns ingress, 0.5 ns egress, 1.25 ns
+AHB). They are the time that our neighbours' logic and wires take outside the
+block, and those do not get faster because our clock does. The time inside the
+block therefore shrinks by the whole 167 ps on every core port path, while a
+register-to-register path loses only 17% of its time.
+
+Budgets of the critical groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the base's routed layout of release 1.1 at 0.833 ns with the
+sign-off's extraction and no new layout run (run r23). Its worst setup slack at
+SS is -50.1 ps, and 95 of 38,722 endpoints miss, by 1.158 ns in all. The base
+itself has +116.9 ps at 1.0 ns, on the same ingress path. The budget of a port
+path runs from the mean clock arrival, which the port delays refer to, to the
+capture at the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget at 0.833 ns
+     - base at 0.833 ns (r23), SS
+   * - ingress inputs to ``u_ingress`` (``in_empty``, ``in_valid`` to
+       ``credits_used``)
+     - 833 - 350 - 30 = 453 ps
+     - -50.1 ps, 5 endpoints
+   * - ``in_ready`` output
+     - 453 ps clock to output
+     - +268.0 ps
+   * - within ``u_table``
+     - 803 ps register to register
+     - -1.4 ps, 1 endpoint
+   * - ``out_ready`` to ``u_egress.read_sel``
+     - 833 - 500 - 30 = 303 ps
+     - -46.4 ps, 12 endpoints
+   * - egress outputs (``out_data`` and the rest)
+     - 303 ps clock to output
+     - +7.4 ps
+   * - key compare from the SRAM read registers to ``u_key.g_group``
+     - 803 ps register to register
+     - -23.2 ps, 69 endpoints
+   * - context read registers to ``u_ctx.g_group``
+     - 803 ps
+     - -17.5 ps, 8 endpoints
+   * - SRAM outputs to their read registers (estimate)
+     - 803 ps, with the SRAMs' 10% derate
+     - +457.6 ps
+   * - ``u_hash`` to the key SRAMs' address pins (estimate)
+     - 803 ps, the SRAM clocks 40 ps ahead
+     - +37.3 ps
+   * - scan ports in ``func``
+     - 833 - 250 - 30 = 553 ps
+     - +259.7 ps
+   * - residue loop and crossbar stages (``u_xbar``)
+     - 803 ps
+     - +2.3 ps (stage 1 to 2), +51.4 ps (residue)
+   * - AHB crossings, core return, ``rst_core_n`` release
+     - 833 ps each, latency ignored
+     - +500.3, +504.3, +665.2 ps
+
+A register-to-register budget of 803 ps (the period less the setup
+uncertainty) also holds the capture register's setup time, the skew between
+the two registers and the 5% derate on both clock paths. The figures through
+the SRAMs rest on their typical-only views and are estimates, and hold into and
+out of the SRAMs at FF has no model of their own corner.
+
+Each port budget holds more than the logic and wires. The capture register's
+setup time (20 to 26 ps for ``SDFHx1``), the 5% early derate on its clock path
+(about 13 ps of a 270 ps tree at SS) and its offset from the mean arrival all
+come out of it. The port-skew limit keeps the port registers within a window of
+41.7 ps (5% of the period), so a register at the window's edge loses up to
+21 ps, but the port registers as a group need not sit at the mean. In the base
+the capture registers of ``in_empty`` and ``out_ready`` are clocked about 54 ps
+before the mean arrival at SS, so of the 303 ps egress budget about
+303 - 26 - 54 = 223 ps is left for the input buffer, eight cells of logic and
+their wires, which take 266 ps in the base. The 54 ps offset is measured on the
+derated clock path, so the early derate is already in it. The ingress path of ``in_empty[5]``
+also carries three hold buffers of the base (113 ps) between the port and its
+input buffer, since one of its fanout registers needs hold padding.
+
+Closure plan
+~~~~~~~~~~~~
+
+- Port inputs: the repair after placement and on the global routes sizes and
+  swaps the threshold of the cones from ``in_*`` and ``out_ready``. Where that
+  is not enough, the capture registers' clocks are moved toward the mean
+  arrival, by at most the room that the port-skew window leaves
+  (41.7 - 18.2 = 23.5 ps in the base) and only where hold at FF keeps the move
+  plus 8 ps, and the hold buffers are placed on the branch that needs them
+  rather than ahead of the input buffer. The port delays' minimum is 0 at the
+  mean arrival, which is the reference for hold at the ports.
+- Egress outputs: the launch registers stay early in the tree. Moving port
+  registers' clocks later would take the time from these paths.
+- Key and context compare: sizing and SLVT on the compare cones, and placement
+  of the compare registers near their read registers.
+- Nothing in the RTL changes. A path that no physical means closes would get an
+  RTL patch on a copy, as the ECOs do, and must keep the measured first-segment
+  latency at 20 cycles, which is also the cap.
+
+Thresholds, area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three threshold flavours share footprints, so a swap changes no placement.
+SLVT goes only where setup repair needs it, on the port cones and the compare
+cones named above. We expect the share to stay under 10% of the cells at every
+stage against the limit of 28%, with the base at 1.5%. Short paths stay on RVT
+and LVT, so that hold repair does not grow. SLVT leaks about ten times as much
+as RVT at SS, so every point of share costs leakage, which we record in each
+run.
+
+The speed grade starts from the base's netlist, so its floorplan stage holds
+the base's 35,572 um2 of cells, taps and macros, 46.41% of the core less the
+keep-out, and the slice's 46% within half a point holds. A netlist
+synthesized again for 0.833 ns would have to stay within about 70 um2 of the
+base's to keep 46.5%, so we synthesize again only if the layout cannot close
+from the base's netlist. The repairs after the floorplan stage add area, as in
+the base.
+
+Clock tree, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tree is the base's: ``BUFx12f`` on M5, the SRAM clocks 40 ps ahead of
+  the registers that feed them, and a skew bound of 30 ps. The port-skew
+  window shrinks with the period, from 50 to 41.7 ps. The base's port skew is
+  18.2 ps.
+- Power at the workload scales with the clock: the base's 130.5 mW at 1.0 GHz
+  (release 1.1, run r22), of which the SRAMs take 74.1 mW, gives about 157 mW
+  at 1.2 GHz before the leakage of the added SLVT cells.
+- Static IR drop follows the current. The sign-off takes the SRAMs at the
+  specification's fixed powers (3 mW a key macro, 4 mW a context macro) and
+  the cells at their measured power, so only the cells' share grows. The
+  base's 0.34% and 0.32% per rail (run r22) give at most 0.41% and 0.38%, well
+  within the 2% limit, on the base's grid.
+- The two-flop synchronizers into ``clk_core`` have 167 ps less to resolve
+  in. The kit's Liberty gives no resolution time constant, so their MTBF at
+  1.2 GHz is not computed.
+
+Hot spots
+~~~~~~~~~
+
+- The ingress and egress port cones at the west and east edges, whose budgets
+  shrink by 167 ps.
+- The key compare between the band and the datapath, where the read registers
+  and the compare registers are far apart.
+- The crossbar's first to second stage, at +2.3 ps in the base at 0.833 ns.
+  The latency is at its cap of 20 cycles, so a stage cannot be added there.
+- Hold at FF, where the base has 6.9 ps: faster cells on short paths would
+  take from it.
