@@ -2,7 +2,7 @@ Jarrah-ERU hand-off views
 =========================
 
 The top takes Jarrah-ERU as one hard macro of 198.72 x 395.28 um (the base,
-its ECO revisions and the fast derivative) or 192.564 x 346.68 um (the compact
+its ECO revisions and the speed grade) or 192.564 x 346.68 um (the compact
 derivative), with its pins on the west, east and north edges and its supplies on
 M7 straps. For each revision and derivative we build the views that the
 integrator needs from its routed layout. The port and pin names are the same at
@@ -34,7 +34,7 @@ base's (see `Cell names`_).
      - ``build/eru_compact/flow``
      - ``make handoff-eru_compact``
      - ``views/eru_compact/``
-   * - ``eru_fast`` (derivative, 1.2 GHz)
+   * - ``eru_fast`` (speed grade, 1.2 GHz)
      - ``build/eru_fast/flow``
      - ``make handoff-eru_fast``
      - ``views/eru_fast/``
@@ -155,7 +155,7 @@ name. The model, constraint and model comparison sessions read the unrenamed
 SPEF, because the reader warns about a SPEF written for another design, and
 that warning would hide among real ones.
 
-The fast derivative's steps run with its settings file and a core period of
+The speed grade's steps run with its settings file and a core period of
 833 ps in their environment, so its SDC and models are for the 1.2 GHz clock.
 The project's settings pass the period of the level's settings file to the
 constraints over any value already in the environment, so the period given
@@ -205,8 +205,8 @@ The base's views, rebuilt with the same scripts, came out byte for byte as
 before. ``eru.lef`` and ``eru.pins.csv`` equal the committed ones, and the
 netlist, models and SDC files equal those of the earlier build.
 ``make check-abstract-test``, ``make check-models-test`` and
-``make check-trial-test`` passed on the base afterwards. The fast derivative's
-views are not built yet.
+``make check-trial-test`` passed on the base afterwards. The speed grade's
+nine views, first built from run r24's layout, passed the same check.
 
 Abstract
 --------
