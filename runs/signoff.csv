@@ -67,3 +67,19 @@ eru_eco_b,setup_slack_ns,0.115371
 eru_eco_b,synth_cells,55343
 eru_eco_b,timed_endpoints,78776
 eru_eco_b,wire_length_um,741889
+eru_fast,bench_cycles,14178
+eru_fast,bench_first_latency_cycles,20
+eru_fast,bench_lookup_rate_pct,100
+eru_fast,bench_segment_rate_pct,99.9
+eru_fast,cell_area_um2,12427.1
+eru_fast,core_area_um2,77271.7
+eru_fast,die_area_um2,78550
+eru_fast,excepted_endpoints,1332
+eru_fast,exceptions,10
+eru_fast,hold_slack_ns,0.007935
+eru_fast,max_delays_ns,0.833
+eru_fast,period_ns,0.833
+eru_fast,setup_slack_ns,0.034137
+eru_fast,synth_cells,55257
+eru_fast,timed_endpoints,78676
+eru_fast,wire_length_um,750503
