@@ -9,6 +9,6 @@
 +# same bound and without a hold check. So does the length-mismatch toggle, which
 +# holds each level for eight core cycles ahead of its synchronizer.
 +set core_crossing [get_cells {u_table.*_xing* u_parser.*_xing*}]
- set_max_delay 1000 -ignore_clock_latency -from $core_crossing -to [get_clocks clk_ahb]
+ set_max_delay $core_period -ignore_clock_latency -from $core_crossing -to [get_clocks clk_ahb]
  set_false_path -hold -from $core_crossing -to [get_clocks clk_ahb]
  
