@@ -2,8 +2,10 @@ Jarrah-ERU integration notes
 ============================
 
 Jarrah-ERU is delivered as one hard block, placed eight times on the chip, in
-two outlines: the base ``eru`` and the compact derivative ``eru_compact``, which
-has the same function, ports and timing budgets on 85% of the area. These notes
+three levels: the base ``eru`` at 1.0 GHz, the compact derivative
+``eru_compact``, which has the same function, ports and timing budgets on 85%
+of the area, and the speed grade ``eru_fast``, the base's function, outline and
+pins for a 1.2 GHz core clock. These notes
 give what the chip top must provide around it. The ports and registers are
 in the interface specification, the views and how they are built in the hand-off
 notes.
@@ -11,8 +13,9 @@ notes.
 Outline and pins
 ----------------
 
-The base's die is 198.72 x 395.28 um, the derivative's 192.564 x 346.68 um,
-each with the core 1.08 um inside it (section Choosing an outline). Ingress pins stand
+The base's and the speed grade's die is 198.72 x 395.28 um, the compact
+derivative's 192.564 x 346.68 um, each with the core 1.08 um inside it
+(section Choosing a level). Ingress pins stand
 on the west edge and egress pins on the east edge, in byte order, on M4, with
 ``clk_core`` and ``rst_core_n`` at the middle of the west edge. The AHB-Lite
 pins with ``clk_ahb``, the scan ports and the test controls stand on the north
@@ -59,7 +62,7 @@ Clocks and resets
      - frequency
      - requirement
    * - ``clk_core``
-     - 1.0 GHz
+     - 1.0 GHz (``eru_fast``: 1.2 GHz, 0.833 ns)
      - jitter and skew to the neighbouring logic within the 30 ps setup
        uncertainty
    * - ``clk_ahb``
@@ -67,7 +70,8 @@ Clocks and resets
      - asynchronous to ``clk_core``, 75 ps setup uncertainty
    * - ``rst_core_n``
      - 
-     - low for at least 16 ``clk_core`` and 8 ``clk_ahb`` cycles, asynchronous
+     - low for at least 16 ``clk_core`` and 8 ``clk_ahb`` cycles, so 20 ns
+       at either core clock, asynchronous
    * - ``ahb_hresetn``
      - 
      - low for at least 2 ``clk_ahb`` cycles, in step with ``clk_ahb``
@@ -146,12 +150,15 @@ synchronizers, so that ``rst_core_n`` drives the flops directly. Both must be 0
 in functional operation. The SRAMs are not on the chains and have no built-in
 self-test.
 
-Choosing an outline
--------------------
+Choosing a level
+----------------
 
-The derivative carries the base's synthesized netlist on a smaller outline, so
-the two differ only in their layout. The top can take either, but not mix their
-views, since the macro of each abstract is named ``eru``.
+The compact derivative and the speed grade carry the base's synthesized
+netlist, so all three have the base's function (release 1.0.1, without ECO a
+or b), ports and port budgets in nanoseconds, and differ only in their layout
+and core clock. Each has its own cell name, so their views can stand in one
+library with the base's: ``eru``, ``eru_compact`` and ``eru_fast``. The ECO
+revisions keep ``eru``, since they replace the base.
 
 .. list-table::
    :header-rows: 1
@@ -159,27 +166,52 @@ views, since the macro of each abstract is named ``eru``.
    * - figure
      - ``eru``
      - ``eru_compact``
+     - ``eru_fast``
+   * - core clock
+     - 1.0 GHz
+     - 1.0 GHz
+     - 1.2 GHz (0.833 ns)
    * - die (um)
      - 198.72 x 395.28
      - 192.564 x 346.68
+     - 198.72 x 395.28
    * - die area (um2)
      - 78,550
      - 66,758
+     - 78,550
+   * - pins
+     - west, east (M4), north (M5)
+     - the base's order, 0.273 um side pitch
+     - the base's, shape for shape
    * - side pin pitch (M4)
      - 0.363 um average
      - 0.273 um average, 5 or 6 M4 tracks
-   * - north pins (M5)
-     - 0.6 um in the AHB group
-     - 0.6 um in the AHB group
+     - 0.363 um average
    * - keep-out
+     - 25 x 25 um, northeast
      - 25 x 25 um, northeast
      - 25 x 25 um, northeast
    * - function
      - release 1.0.1
      - release 1.0.1, without ECO a or b
-   * - port budgets, clocks, scan
+     - release 1.0.1, without ECO a or b
+   * - port budgets, scan
      - as specified
      - the same
+     - the same, in ns; scan ports 30% of 0.833 ns
+   * - power at the workload
+     - 130.5 mW
+     - 130.3 mW
+     - about 157 mW at 1.2 GHz (estimate; 131.3 mW at 1.0 GHz)
+
+The speed grade drops into the base's place. Its abstract has the base's size
+and the same pin shapes, and its pin order file equals the base's row for row,
+which ``make check-dropin-fast`` checks. It needs a 1.2 GHz ``clk_core`` with
+the same 30 ps setup uncertainty, and draws about a fifth more dynamic power.
+Its port budgets are the base's in nanoseconds, so the neighbours keep their
+timing, but the block's side of each core port path is 167 ps shorter. Its
+power and IR drop at 1.2 GHz are estimates (see its closure notes). Choose it
+for a 1.2 GHz core, and the base otherwise.
 
 The derivative suits a denser chip: 15% less area for the same function and
 port timing. Its side pins are closer, so the top's wires to the west and east
@@ -218,9 +250,12 @@ Each revision's specification is the interface specification with the
 revision's patch applied. Software written for the base runs unchanged on
 ``eru_eco_b``, whose flag sits in a bit that reads 0 on the base.
 
-Release 1.1 (run r22) signed off all three revisions and the compact
-derivative from one build, as release 1.0 (run r11) had the three revisions.
-The derivative's hold margin at the fast corner is 8.8 ps. Hold
+Release 1.2 (run r27) built all three revisions, the compact derivative and
+the speed grade from one build and signed off the first four, as release 1.1
+(run r22) had. The speed grade passed every check but power and IR drop at
+1.2 GHz, which the locked testbench cannot run (see its closure notes). The
+derivative's hold margin at the fast corner is 8.8 ps, the speed grade's
+7.9 ps. Hold
 inside the block has 6.9 ps of margin at the fast corner on the base and on
 ``eru_eco_a``, and 6.5 ps on ``eru_eco_b``. The timing models give each port's
 slack within 2 ps of the block's flat timing (``doc/handoff.rst``), but a top

@@ -230,3 +230,42 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0 (trial: 0)
      - 0 (trial: 0)
      - 12,250, 12,253, 12,286, 12,345
+   * - r23
+     - 2db51de
+     - the base's routed layout (r22's) timed by the sign-off at 0.833 ns, no
+       layout run (``r23_base_at_833.rst``)
+     - -50.1 (95 endpoints)
+     - -1,158
+     - +6.9
+     - 
+     - 
+     - 12,250
+   * - r24
+     - f6483c8
+     - speed grade from the floorplan stage to GDS and views at 0.833 ns, whole
+       sign-off (power and IR drop could not run at its clocks)
+       (``r24_fast_layout.rst``)
+     - +34.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 12,427
+   * - r25
+     - f6483c8 with scan flops kept off LVT and SLVT (``r25_fast_hold.rst``)
+     - global route of the speed grade
+     - -17.7 after the tree
+     - -89.9
+     - 
+     - 1 track (second global route)
+     - 
+     - 
+   * - r26
+     - f6483c8 with setup repair's last steps off (``r25_fast_hold.rst``)
+     - speed grade to the final stage, flow's reports
+     - +19.2 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0
+     - 
+     - 
