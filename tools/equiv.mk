@@ -112,6 +112,10 @@ equivalence-test: equivalence-synth $(EQUIV_DIR)/fault/refuted
 # first, their outputs made ports of both copies, so that every point that
 # reads one differs.
 EQUIV_DIFFERENCES := 500
+# With four threads the same job now and then stopped at the first difference
+# and left thousands of points undecided (one run in four here, and twice in a
+# release build); with one it listed them all in every run and took as long.
+EQUIV_DIFF_THREADS := 1
 equiv_revision_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tools/equiv.mk tools/equiv_points.py
@@ -127,7 +131,7 @@ build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tool
 	  echo "clock: [clk_core, clk_ahb]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "threads: $(EQUIV_DIFF_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "max_reported_differences: $(EQUIV_DIFFERENCES)"; \
 	  echo "report_json: report.json"; \
