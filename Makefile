@@ -54,14 +54,11 @@ fast-placed:
 # even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 #
-# `make signoff` builds every level's layout and views first, then runs
-# SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES cores each, and then
-# the own checks one level after the other, since they share the simulator's
-# build folders. The layouts and views are built one step at a time, because an
-# ECO stage's equivalence run that lists the changed points left 3,847 of them
-# undecided when it ran beside two syntheses (the first start of run r27).
+# `make signoff` builds every level's layout and views first, SIGNOFF_JOBS steps
+# at a time, then runs SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES
+# cores each, and then the own checks one level after the other, since they
+# share the simulator's build folders.
 SIGNOFF_FLAGS ?=
-SIGNOFF_INPUT_JOBS ?= 1
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 SIGNOFF_LEVELS := eru $(addprefix eru_,$(ECO_REVISIONS)) $(COMPACT) $(FAST)
@@ -74,7 +71,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval LAYOUT_TARGET_eru_$(revision) := $(re
   $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix own-checks-,$(SIGNOFF_LEVELS))
 
 signoff:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_INPUT_JOBS) $(addprefix signoff-inputs-,$(SIGNOFF_LEVELS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-inputs-,$(SIGNOFF_LEVELS))
 	@mkdir -p build/signoff
 	@rm -f build/signoff/failed.txt
 	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
