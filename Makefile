@@ -57,10 +57,11 @@ fast-placed:
 # `make signoff` builds every level's layout and views first, SIGNOFF_JOBS steps
 # at a time, then runs SIGNOFF_JOBS sign-offs side by side with SIGNOFF_CORES
 # cores each, and then the own checks one level after the other, since they
-# share the simulator's build folders.
+# share the simulator's build folders. A sign-off of this block holds up to
+# 15 GB, and three side by side ran out of the machine's 47 GB (run r27).
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
 SIGNOFF_LEVELS := eru $(addprefix eru_,$(ECO_REVISIONS)) $(COMPACT) $(FAST)
 LAYOUT_TARGET_eru := final
 LAYOUT_TARGET_eru_compact := compact
