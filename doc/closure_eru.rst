@@ -40,6 +40,18 @@ The verdict lines and worst paths are in ``runs/r22/eru_verdicts.txt`` and
 The base's routing trial now also rejects two routed trials with one net
 damaged (a wire removed, a top pin moved off its wire).
 
+Release 1.2
+-----------
+
+Release run r27 (``runs/r27_release.rst``) built the revision again from an
+empty build folder on release commit c076acb, which adds the speed grade and
+reads the core period from a variable in the constraints. The routed layout is
+byte for byte that of runs r13 and r22, and the sign-off gave SIGNOFF PASS
+with the same worst paths, every own check passing. Its first sign-off was
+killed when three ran side by side and ran out of memory, and it ran again
+beside the speed grade's on the same build. The verdict lines and worst paths are in
+``runs/r27/eru_verdicts.txt`` and ``runs/r27/eru_worst_paths.txt``.
+
 What was run
 ------------
 

@@ -45,6 +45,18 @@ The verdict lines and worst paths are in ``runs/r22/eru_eco_a_verdicts.txt`` and
 ECO a's typical-corner setup slack is 0.211951 ns in both runs' reports, so
 run r13's +211.9 ps was a rounding slip of that record, and +212.0 ps is right.
 
+Release 1.2
+-----------
+
+Release run r27 (``runs/r27_release.rst``) built the revision again from an
+empty build folder on release commit c076acb, which adds the speed grade and
+reads the core period from a variable in the constraints. The routed layout is
+byte for byte that of runs r13 and r22, and the sign-off gave SIGNOFF PASS
+with the same worst paths, every own check passing. Its sign-off ran beside
+the other ECO revision's and, for its first minutes, the base's, whose
+sign-off was killed when the three ran out of memory. The verdict lines and worst paths are in
+``runs/r27/eru_eco_a_verdicts.txt`` and ``runs/r27/eru_eco_a_worst_paths.txt``.
+
 What was run
 ------------
 

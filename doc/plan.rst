@@ -502,9 +502,10 @@ out of the SRAMs at FF has no model of their own corner.
 Each port budget holds more than the logic and wires. The capture register's
 setup time (20 to 26 ps for ``SDFHx1``), the 5% early derate on its clock path
 (about 13 ps of a 270 ps tree at SS) and its offset from the mean arrival all
-come out of it. The port-skew limit keeps the port registers within a window of
-41.7 ps (5% of the period), so a register at the window's edge loses up to
-21 ps, but the port registers as a group need not sit at the mean. In the base
+come out of it. The port-skew limit keeps each port register's clock within 41.7 ps (5% of
+the period) of the port registers' mean arrival, so a port register clocked
+early loses up to that much, and a register behind a port's logic is not held
+to it at all. In the base
 the capture registers of ``in_empty`` and ``out_ready`` are clocked about 54 ps
 before the mean arrival at SS, so of the 303 ps egress budget about
 303 - 26 - 54 = 223 ps is left for the input buffer, eight cells of logic and

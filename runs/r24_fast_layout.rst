@@ -29,8 +29,8 @@ The flow's own reports at SS:
      - +27.0 ps
 
 The whole sign-off on this layout passed every check but two (``SIGNOFF
-FAIL``, 27 passed). Setup at SS is +34.1 ps, on ``out_ready`` to
-``u_egress.read_sel``. Every group of run r23's list closed:
+FAIL``, 27 passed). Setup at SS is +34.1 ps, on ``out_ready`` to the enable
+of the clock gate of ``u_egress.g_port[0]``. Every group of run r23's list closed:
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +119,10 @@ figures against the base:
      - 750,503 um
 
 Repair reached 833 ps by size and threshold alone. SLVT went where setup repair
-put it, 3.7% of the cells against the limit of 28%, and 603 flops moved to LVT
-or SLVT. No register's clock was moved by hand, and no RTL patch was needed.
+put it, against the limit of 28% at every stage: 3.9% of the cells after
+placement, 4.0% after the clock tree, 3.7% after routing and in the final
+layout (own count from each stage's DEF, taps and fill left out). 603 flops
+moved to LVT or SLVT. No register's clock was moved by hand, and no RTL patch was needed.
 The hold buffers grew by 25%, which runs r25 and r26 looked into.
 
 What failed
