@@ -13,6 +13,18 @@ ECO revisions: one ``make signoff SIGNOFF_FLAGS=--record``. The verdict lines
 are in ``runs/r22/eru_compact_verdicts.txt``, the worst path of each mode,
 corner and check in ``runs/r22/eru_compact_worst_paths.txt``.
 
+Release 1.2
+-----------
+
+Release run r27 (``runs/r27_release.rst``) built the derivative again from an
+empty build folder on release commit c076acb. The routed layout is byte for
+byte that of runs r21 and r22, and the sign-off gave SIGNOFF PASS with the
+same worst paths, every own check passing. Its views now carry the cell name
+``eru_compact``, which the rename check showed to be their only difference
+from the views that the layout gives (``doc/handoff.rst``). The verdict lines
+and worst paths are in ``runs/r27/eru_compact_verdicts.txt`` and
+``runs/r27/eru_compact_worst_paths.txt``.
+
 How it closed
 -------------
 
@@ -136,7 +148,7 @@ Both columns come from release run r22.
 What failed or went unchecked
 -----------------------------
 
-- Nothing failed in run r22.
+- Nothing failed in runs r22 and r27.
 - Global routing of the key channels has little margin: with M5's reserve also
   at 0.15, the same placement overflowed by one track (run r21). The flow is
   deterministic at its pinned thread count, so the build repeats, but a change

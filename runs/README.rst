@@ -269,3 +269,18 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 
      - 
+   * - r27
+     - c076acb (release 1.2)
+     - empty build to GDS and hand-off views of the five levels, whole
+       sign-off and own checks of each (one make signoff built every level;
+       its three side-by-side sign-offs ran out of memory, and the rest were
+       run two at a time on the same build; SIGNOFF PASS for the base, both
+       ECO revisions and the compact derivative, SIGNOFF OPEN for the speed
+       grade with power and IR drop open)
+     - +116.9 (base), +115.0 (ECO a), +115.4 (ECO b), +107.4 (compact),
+       +34.1 (speed grade, at 0.833 ns)
+     - 0
+     - +6.9, +6.9, +6.5, +8.8, +7.9
+     - 0 (trial: 0)
+     - 0 (trial: 0)
+     - 12,250, 12,253, 12,286, 12,345, 12,427

@@ -6,67 +6,85 @@ hashed session lookup, inserts it into downstream frames from a context table,
 and sends frames that cannot be rewritten to the host with a reason code. It is
 one flat ASAP7 block at 1.0 GHz with a 512-bit segment bus in and out, 8 key and
 4 context SRAM macros, and an AHB-Lite slave on a 400 MHz fabric clock for table
-maintenance. It comes in two outlines: the base `eru` (198.72 x 395.28 um), with
-two ECO revisions, and the compact derivative `eru_compact` (192.564 x 346.68 um,
-85% of the base's area) for denser chips, with the same function, ports and
-timing budgets.
+maintenance. It comes in three levels: the base `eru` (198.72 x 395.28 um), with
+two ECO revisions, the compact derivative `eru_compact` (192.564 x 346.68 um,
+85% of the base's area) for denser chips, and the speed grade `eru_fast`, the
+base's outline and pins laid out for a 1.2 GHz core clock. All three have the
+same function, ports and port budgets, and each has its own cell name in its
+hand-off views.
 
-<img src="runs/layout.png" width="200" alt="routed block: datapath north, SRAM band south">
+<img src="runs/layout.png" width="200" alt="base: datapath north, SRAM band south"> <img src="runs/layout_eru_compact.png" width="194" alt="compact derivative on a shorter die"> <img src="runs/layout_eru_fast.png" width="200" alt="speed grade in the base's outline">
 
-*Final layout of the base (run r11; runs r13 and r22 gave the same layout): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The compact derivative has the same arrangement on a shorter die.*
+*Final layouts of the base (run r11; runs r13, r22 and r27 gave the same layout), the compact derivative (run r21, as in r22 and r27) and the speed grade (run r24, as in r27): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5fd3833. It adds the compact derivative `eru_compact`:
-the base's synthesized netlist, constraints and scan on a 192.564 x 346.68 um
-die (66,758 um2, 85% of the base's), with its own floorplan, macro band
-channels, side pin guards and starting utilization of 54.75% (`doc/plan.rst`,
-`doc/closure_eru_compact.rst`). The base and both ECO revisions are those of
-release 1.0.1. On it, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder in a fresh clone (run r22, `runs/r22_release.rst`) built all four
-levels to GDS with their hand-off views and gave SIGNOFF PASS for each, with
-every own check passing (exit 0 after 3 h 20 min). All figures below come from
-that run, unless a row names another. Later commits change only documents and
-run records.
+Release 1.2 is commit c076acb. It adds the speed grade `eru_fast`: the base's
+synthesized netlist, outline, pins, macro band and keep-out, laid out for a
+core period of 0.833 ns (`doc/plan.rst`, `doc/closure_eru_fast.rst`). Its
+views and the compact derivative's now carry their own cell names
+(`eru_fast`, `eru_compact`), and the constraints of every level take the core
+period from one variable. The base, both ECO revisions and the compact
+derivative are those of release 1.1. On it, one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
+clone (run r27, `runs/r27_release.rst`) built all five levels to GDS with
+their hand-off views, byte for byte the layouts of runs r22 and r24. Its three
+sign-offs side by side ran out of memory and the base's was killed, so the
+sign-offs were finished two at a time on the same build by the same targets,
+and the own checks after them. That gave SIGNOFF PASS for `eru`, `eru_eco_a`,
+`eru_eco_b` and `eru_compact`, SIGNOFF OPEN for `eru_fast`, and every own
+check passing. All figures below come from that run, unless a row names
+another. Later commits change only documents, run records and the default
+number of sign-offs side by side (two, commit 86e7c7e).
 
-Release 1.0.1 was commit f2a7df0 (run r13), which renewed the abstracts so that
-a top can route to every signal pin; release 1.0 was commit dbc6373 (run r11).
-The base levels' layouts are the same byte for byte in all three releases.
+The speed grade is not signed off. Its power and static IR drop at 1.2 GHz
+could not be judged, because the locked testbench cannot run `clk_core` at
+0.833 ns with `clk_ahb` at 2.5 ns, so both stand in `signoff/pending`
+(run r24). Every other check passes on it.
+
+Release 1.1 was commit 5fd3833 (run r22), which added the compact derivative;
+release 1.0.1 was commit f2a7df0 (run r13), and release 1.0 commit dbc6373
+(run r11). The base levels' layouts are the same byte for byte in all four
+releases.
 
 ## Targets and results
 
-Four levels are built: the base `eru`, the two ECOs on its routed database,
+Five levels are built: the base `eru`, the two ECOs on its routed database,
 `eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
-length-mismatch flag), and the compact derivative `eru_compact`.
+length-mismatch flag), the compact derivative `eru_compact` and the speed
+grade `eru_fast`.
 
-| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_compact` |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| setup, `func`, SS / TT / FF | 1.0 ns, 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps | +107.4 / +214.8 / +271.5 ps |
-| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps | +34.6 / +21.8 / +8.8 ps |
-| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps | +712.6 ps, +8.8 ps |
-| port skew, `clk_core` / `clk_ahb`, SS | at most 50 / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps | 13.6 / 1.6 ps |
-| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
-| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps | 25.1 ps |
-| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% | 0.26% / 0.30% |
-| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base | M7; passed (own floorplan check, abstract check) |
-| die area | base: frozen outline, at most 78,552 um2; derivative: at most 66,767 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 66,758 um2 (192.564 x 346.68 um) |
-| aspect, height to width | about 2; derivative 1.8 to 2.2 | 1.989 | same base | same base | 1.800 |
-| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed | 55,257 synthesized, 71,296 placed |
-| starting utilization, floorplan stage | base 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | 54.69% |
-| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) | 1.1% (placed, own check) |
-| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 |
-| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run (same RTL as the base) |
-| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 |
-| first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 |
-| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% | 97.5%, 99.3% |
-| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
-| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW | 130.3 mW (74.1 in SRAMs) |
-| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) | |
-| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) | |
-| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps | 1.4 / 0.6 ps |
-| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
+| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_compact` | `eru_fast` |
+|---|---|---|---|---|---| --- |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (power, IR drop pending) |
+| setup, `func`, SS / TT / FF | 1.0 ns (speed grade 0.833 ns), 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps | +107.4 / +214.8 / +271.5 ps | +34.1 / +106.0 / +142.4 ps at 0.833 ns |
+| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps | +34.6 / +21.8 / +8.8 ps | +17.4 / +10.6 / +7.9 ps |
+| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps | +712.6 ps, +8.8 ps | +498.7 ps, +7.9 ps |
+| port skew, `clk_core` / `clk_ahb`, SS | at most 5% of the period: 50 (speed grade 41.7) / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps | 13.6 / 1.6 ps | 9.7 / 3.9 ps |
+| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
+| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps | 25.1 ps | 25.2 ps |
+| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% | 0.26% / 0.30% | not judged at 1.2 GHz; about 0.34% (estimate from 0.28% at 1.0 GHz) |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base | M7; passed (own floorplan check, abstract check) | M7; passed (own floorplan check, abstract check) |
+| die area | base and speed grade: frozen outline, at most 78,552 um2; derivative: at most 66,767 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 66,758 um2 (192.564 x 346.68 um) | 78,550 um2 (the base's outline) |
+| aspect, height to width | about 2; derivative 1.8 to 2.2 | 1.989 | same base | same base | 1.800 | 1.989 |
+| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed | 55,257 synthesized, 71,296 placed | 55,257 synthesized, 72,336 placed |
+| starting utilization, floorplan stage | base and speed grade 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | 54.69% | 46.41% |
+| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) | 1.1% (placed, own check) | 3.7% (final layout, own count; 3.9% placed, own check) |
+| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 (at the base's clocks) |
+| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run (same RTL as the base) | not run (same RTL as the base) |
+| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 | 20 |
+| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% | 97.5%, 99.3% | 97.5%, 99.3% |
+| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
+| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW | 130.3 mW (74.1 in SRAMs) | not judged at 1.2 GHz; 131.3 mW at 1.0 GHz, about 157 mW at 1.2 GHz (estimate) |
+| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) | |  |
+| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) | |  |
+| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps | 1.4 / 0.6 ps | 1.3 / 0.6 ps |
+| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
+| cell name in the views | derivatives their own | `eru` | `eru` | `eru` | `eru_compact` (rename check passed) | `eru_fast` (rename check passed) |
+| drop-in for the base: abstract size, pin shapes, pin order (own check) | equal to the base's | | | | | equal (`make check-dropin-fast`) |
+| hold buffers (own count) | | 6,019 (8.5% of the cells) | | | 6,820 | 7,540 (10.4%) |
 
 The size check scales the locked planned size of 100,000 cells, so it accepts up
 to 150,000 synthesized cells. Against the requirements' estimate of about 50,000
@@ -74,7 +92,7 @@ the base has 55,257: 54,244 with the first spill-credit design at the shift span
 of 16 (run r01, the span in 16 to 32 nearest 50,000), 4,194 more for the
 seventh output-queue entry of the second (run r06), and 3,181 fewer after
 synthesis at high effort (run r10). Hold buffers are 6,019 of the base's cells
-(488 um2). The model comparison and the routing trial are described in
+(488 um2), and 7,540 of the speed grade's (630 um2). The model comparison and the routing trial are described in
 `doc/handoff.rst`. Run records are in `runs/` (table in
 `runs/README.rst`), closure notes for each revision in `doc/closure_*.rst`.
 
@@ -121,8 +139,38 @@ Closed:
 - The routing trial fails on a single open net among routed ones: two routed
   trials with one net damaged (a wire removed, a top pin moved off its wire)
   are rejected for that net alone in `make test`.
+- One set of constraints for every level: the core period comes from a
+  variable that the sign-off passes for each mode and the flow sets from its
+  settings, with the crossing and reset bounds and the scan ports' budgets
+  derived from it. At 1000 ps the base's effective constraints are byte for
+  byte release 1.1's and its timing unchanged (run r23).
+- The derivatives' views carry their own cell names, set at hand-off and shown
+  equal to the layout's views apart from the name by a rename check with
+  eight damaged cases (`doc/handoff.rst`).
+- The speed grade `eru_fast`: plan and review (rows FG1 to FG14), the base
+  timed at 0.833 ns as the list to close (run r23), its layout at 0.833 ns with
+  every timing group met by sizing and threshold alone, without an RTL patch
+  (run r24), its views, a drop-in check against the base's abstract and pin
+  order, its own checks, and its placement, early sign-off and floorplan check
+  in CI.
+- Release 1.2 on c076acb (run r27): the five levels built from an empty build
+  by one `make signoff`, the sign-offs finished two at a time after three side
+  by side ran out of memory. SIGNOFF PASS for four levels, SIGNOFF OPEN for the
+  speed grade, every own check passing.
 
 Open:
+
+- The speed grade's power and static IR drop at 1.2 GHz are not judged: the
+  locked testbench's one clock option runs `clk_ahb` at 2.5 times `clk_core`,
+  so no run gives 0.833 and 2.5 ns, and the sign-off's power check asks for
+  both (`signoff/pending`, run r24). At the 1.0 GHz workload the same layout
+  draws 131.3 mW and drops 0.28%, about 157 mW and 0.34% at 1.2 GHz
+  (estimates). Its simulations run at the base's clocks, so the crossings are
+  simulated at the base's clock ratio only.
+- The speed grade has 7,540 hold buffers against the base's 6,019. Neither its
+  flops' thresholds nor setup repair's clock moves cause it (runs r25, r26),
+  and the cause was not found. Its hold margin at FF is 7.9 ps, and the MTBF
+  of its synchronizers at 1.2 GHz is not computed.
 
 - Not checked: timing of the block inside a top with its own clock tree (the
   models match the block's own timing), pin access other than straight from
@@ -138,8 +186,8 @@ Open:
   r21). The build repeats exactly, but a change of netlist or placement must be
   judged again at global route.
 - The derivative has 6,820 hold buffers against the base's 6,019, 2,191 of them
-  on port-input paths. Its views cannot be mixed with the base's, since both
-  abstracts name the macro `eru`, and no ECO revision exists on its outline.
+  on port-input paths. No ECO revision exists on its outline or on the speed
+  grade's layout.
 
 ## Building
 
@@ -152,17 +200,21 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   the placed netlist with the RTL, the early sign-off on the placed DEF, and the
   floorplan check, the scan shift simulation, the four-state reset check,
   the testbench's credit monitor and the routing trial of the committed
-  abstract, each with its bad-input cases, then the compact derivative's
-  floorplan and placement, its early sign-off and its floorplan check. The credit
-  monitor reads four signals inside the design through a probe
+  abstract and the speed grade's drop-in check on its committed views, each
+  with its bad-input cases, then the floorplan and placement, early sign-off
+  and floorplan check of the compact derivative and of the speed grade, side
+  by side. `.ci/run` on a fresh clone of 86e7c7e took 1,044 s with a
+  sign-off running beside it. The credit monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
-- `make signoff` builds the base, both ECO revisions and the compact
-  derivative to GDS with their hand-off views, and runs the whole sign-off and
-  the own checks on each (`make signoff-eru`, `signoff-eco_a`, `signoff-eco_b`,
-  `signoff-eru_compact` for one level).
+- `make signoff` builds the base, both ECO revisions, the compact derivative
+  and the speed grade to GDS with their hand-off views, two steps at a time,
+  then runs the whole sign-off on two levels at a time (`SIGNOFF_JOBS`, with
+  `SIGNOFF_CORES` cores each), and then the own checks of each level
+  (`make signoff-eru`, `signoff-eru_eco_a`, `signoff-eru_eco_b`,
+  `signoff-eru_compact`, `signoff-eru_fast` for one level).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
-  revision's equivalence, and every revision's model comparison and routing
+  revision's equivalence, and every level's model comparison and routing
   trial.
 - `make check-alternating` runs the alternating 72/64-byte case.
 - `make check-models` compares each revision's timing models with its flat
@@ -190,9 +242,18 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   cross each SRAM channel at global route, `make check-floorplan-compact` and
   `make hold-report-compact` run the floorplan check and the hold-buffer count
   on it, and `make handoff-eru_compact` builds its views.
+- `make fast` builds the speed grade to GDS in `build/eru_fast/flow` from the
+  base's synthesized netlist, with `flow/settings_eru_fast.tcl` (core period
+  833 ps) read after the base's settings. `make check-floorplan-fast`,
+  `make hold-report-fast` and `make check-dropin-fast` run its floorplan
+  check, hold-buffer count and drop-in check, and `make handoff-eru_fast`
+  builds its views. `make check-rename-test` shows the rename check rejecting
+  damaged views of the compact derivative.
 
 Build results go to `build/`, which may be a link to a cache folder.
-`make picture` makes `runs/layout.png` from the final layout (ImageMagick).
+`make picture` makes `runs/layout.png` and the derivatives' pictures
+`runs/layout_eru_compact.png` and `runs/layout_eru_fast.png` from the final
+layouts (ImageMagick).
 
 ## Layout
 
@@ -200,8 +261,8 @@ Build results go to `build/`, which may be a link to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench, SRAM simulation models and reference model |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout stages, the base's settings and the compact derivative's |
+| `constraints/` | SDC for the `func` and `shift` modes, with the core period of each level |
+| `flow/` | layout stages, the base's settings and each derivative's |
 | `eco/` | ECO revisions as patches to the frozen sources, and their make include |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, locked limits and open items |
