@@ -31,7 +31,7 @@ clone (run r27, `runs/r27_release.rst`) built all five levels to GDS with
 their hand-off views, byte for byte the layouts of runs r22 and r24. Its three
 sign-offs side by side ran out of memory and the base's was killed, so the
 sign-offs were finished two at a time on the same build by the same targets,
-and the own checks after them. That gave SIGNOFF PASS for `eru`, `eru_eco_a`,
+with the own checks on that build. That gave SIGNOFF PASS for `eru`, `eru_eco_a`,
 `eru_eco_b` and `eru_compact`, SIGNOFF OPEN for `eru_fast`, and every own
 check passing. All figures below come from that run, unless a row names
 another. Later commits change only documents, run records and the default
@@ -160,6 +160,10 @@ Closed:
 
 Open:
 
+- Release 1.2 was not judged by one uninterrupted `make signoff`: its three
+  sign-offs side by side ran out of memory, and the rest were run two at a
+  time by hand on the same build (run r27). A run at the new default of two
+  side by side is still to be made.
 - The speed grade's power and static IR drop at 1.2 GHz are not judged: the
   locked testbench's one clock option runs `clk_ahb` at 2.5 times `clk_core`,
   so no run gives 0.833 and 2.5 ns, and the sign-off's power check asks for
