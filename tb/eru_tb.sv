@@ -3649,6 +3649,8 @@ module eru_tb;
       ahb_period = 2.5 * core_period;
       ahb_phase = 0.3 * core_period;
     end
+    // Fabric clock alone, after the core clock, for a core faster than 2.5 times it
+    void'($value$plusargs("ahb_period_ns=%f", ahb_period));
     min_reset_ns = 16.0 * core_period > 8.0 * ahb_period ? 16.0 * core_period : 8.0 * ahb_period;
     void'($urandom(seed));
     foreach (reason_count[i]) reason_count[i] = 0;
