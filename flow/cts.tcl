@@ -73,7 +73,7 @@ proc input_registers {sram} {
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set registers {}
   foreach pin [get_fanin -to $inputs -startpoints_only] {
-    if {[get_property $pin is_register_clock] && [get_property $pin instance] ne $cell} {
+    if {[get_property $pin is_register_clock] && [get_cells -of_objects $pin] ne $cell} {
       lappend registers $pin
     }
   }
@@ -263,8 +263,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # REPORTS
-report_clock_latency -corner slow -digits 1 > $report_dir/4_cts_clock.rpt
-report_clock_latency -corner fast -digits 1 >> $report_dir/4_cts_clock.rpt
+report_clock_latency -scenes slow -digits 1 > $report_dir/4_cts_clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $report_dir/4_cts_clock.rpt
 report_clock_skew -corner slow -digits 1 >> $report_dir/4_cts_clock.rpt
 report_clock_skew -corner fast -digits 1 >> $report_dir/4_cts_clock.rpt
 report_cts -out_file $report_dir/4_cts_tree.rpt

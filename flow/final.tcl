@@ -43,5 +43,5 @@ report_worst_slack -max -digits 1 > $report_dir/6_final_slack.rpt
 report_tns -max -digits 1 >> $report_dir/6_final_slack.rpt
 report_worst_slack -min -digits 1 >> $report_dir/6_final_slack.rpt
 report_tns -min -digits 1 >> $report_dir/6_final_slack.rpt
-report_clock_latency -corner slow -digits 1 > $report_dir/6_final_clock.rpt
-report_clock_latency -corner fast -digits 1 >> $report_dir/6_final_clock.rpt
+report_clock_latency -scenes slow -digits 1 > $report_dir/6_final_clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $report_dir/6_final_clock.rpt

@@ -72,7 +72,7 @@ $(HANDOFF_DIR)/$(1)/$(1).pins.csv: $(2)/6_final.def scripts/pin_order.py
 	$$(call handoff_timed,pins,$(PYTHON) scripts/pin_order.py $$< $$@ --target handoff-$(1),$$(@D)/logs/pins.log)
 
 $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(call unrenamed,$(1),.lef .v) &: $(2)/6_final.def \
-  flow/handoff_abstract.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+  flow/handoff_abstract.tcl flow/views.tcl tools/layout.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
 	$$(call handoff_timed,abstract,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
 	  $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/$(1)/logs/abstract.log)
 
@@ -243,7 +243,7 @@ check-models-test: $(HANDOFF_DIR)/eru/compare/checked
 # signal pin, and the top's nets are routed on M2 to M7
 # (flow/handoff_trial.tcl). The trial fails when a block pin has no access
 # point, a net stays open or the router leaves a violation.
-TRIAL_SCRIPTS := flow/handoff_trial.tcl tools/pin_access.tcl $(HANDOFF_SCRIPTS)
+TRIAL_SCRIPTS := flow/handoff_trial.tcl tools/pin_access.tcl tools/layout.tcl $(HANDOFF_SCRIPTS)
 TRIAL_DIR := build/trial
 
 .PHONY: check-trial $(REVISIONS:%=check-trial-%) check-trial-test

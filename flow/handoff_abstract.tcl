@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/views.tcl
+source tools/layout.tcl
 set_thread_count $threads
 set layout $::env(ERU_LAYOUT)
 set views $::env(ERU_VIEWS)
@@ -82,27 +83,14 @@ proc near_edge {x0 y0 x1 y1} {
 }
 set own_shapes 0
 set foreign {}
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          flow_fail "net [$net getName] has a via that is not the technology's"
-        }
-        lassign [$shape getViaXY] via_x via_y
-        set boxes [lmap box [$via getBoxes] {
-          list [[$box getTechLayer] getName] [expr {[$box xMin] + $via_x}] [expr {[$box yMin] + $via_y}] \
-            [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]
-        }]
-      } else {
-        set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-      }
-      foreach box $boxes {
+    if {[catch {wire_shapes $wire} shapes]} {
+      flow_fail "net [$net getName] has $shapes"
+    }
+    foreach entry $shapes {
+      foreach box [lrange $entry 1 end] {
         if {![near_edge {*}[lrange $box 1 end]]} continue
         foreach window [windows_hit {*}$box] {
           if {[dict exists $pin_nets [$net getName]] && [dict get $pin_nets [$net getName]] eq [lindex $window 0]} {

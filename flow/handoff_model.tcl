@@ -31,7 +31,7 @@ read_spef -corner $corner $spef
 # MODEL
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -corner $corner -library_name ${revision}_$corner -cell_name $cell \
+write_timing_model -scene $corner -library_name ${revision}_$corner -cell_name $cell \
   $views/${revision}_$corner.lib
 
 # UNRENAMED MODEL
@@ -39,6 +39,6 @@ write_timing_model -corner $corner -library_name ${revision}_$corner -cell_name 
 # for the rename check.
 if {$cell ne "eru"} {
   file mkdir $views/unrenamed
-  write_timing_model -corner $corner -library_name ${revision}_$corner -cell_name eru \
+  write_timing_model -scene $corner -library_name ${revision}_$corner -cell_name eru \
     $views/unrenamed/${revision}_$corner.lib
 }

@@ -10,6 +10,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source tools/pin_access.tcl
+source tools/layout.tcl
 set_thread_count $threads
 set abstract $::env(ERU_LEF)
 set out $::env(ERU_TRIAL)
@@ -40,7 +41,7 @@ set width [$master getWidth]
 set height [$master getHeight]
 set die_x [expr {$width + 2 * $margin}]
 set die_y [expr {$height + 2 * $margin}]
-$block setDieArea [odb::Rect 0 0 $die_x $die_y]
+$block setDieArea [odb::new_Rect 0 0 $die_x $die_y]
 source $kit/openRoad/make_tracks.tcl
 set inst [odb::dbInst_create $block $master u_eru]
 $inst setOrigin $margin $margin
@@ -172,8 +173,7 @@ lassign [split $trial_layers -] bottom_layer top_layer
 file delete $out/drc.rpt
 if {[catch {global_route -verbose} error]} {
   lappend faults "global routing stopped with $error"
-} elseif {[catch {detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -no_timing -verbose 1} error]} {
+} elseif {[catch {route_trial_detail $out/drc.rpt $bottom_layer $top_layer} error]} {
   lappend faults "detailed routing stopped with $error"
 } else {
   write_def $out/trial.def
@@ -257,8 +257,6 @@ proc find {parent i} {
   }
   return $i
 }
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set routed 0
 set open {}
 foreach net [$block getNets] {
@@ -267,23 +265,19 @@ foreach net [$block getNets] {
   set groups {}
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          flow_fail "net $name has a via that is not the technology's"
-        }
-        lassign [$shape getViaXY] via_x via_y
+    if {[catch {wire_shapes $wire} shapes]} {
+      flow_fail "net $name has $shapes"
+    }
+    foreach entry $shapes {
+      if {[lindex $entry 0] eq "via"} {
         set group {}
-        foreach box [$via getBoxes] {
+        foreach box [lrange $entry 1 end] {
           lappend group [llength $pieces]
-          lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $via_x}] \
-            [expr {[$box yMin] + $via_y}] [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]]
+          lappend pieces $box
         }
         lappend groups $group
       } else {
-        lappend pieces [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend pieces [lindex $entry 1]
       }
     }
   }
