@@ -318,3 +318,13 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0 (router)
      - 12,350
+   * - r31
+     - 83bba15 on run r24's layout (``r31_fast_power.rst``)
+     - power and IR drop of the speed grade with ``clk_core`` at 0.833 ns and
+       ``clk_ahb`` at 2.5 ns: 148.93 mW, 0.30% / 0.34%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

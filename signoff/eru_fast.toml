@@ -52,6 +52,8 @@ reason = "command fields and read data held stable from before their toggle flip
 
 [power]
 mode = "func"
+# clk_core at the speed grade's period, clk_ahb at its own 2.5 ns
+workload = "test=workload +period_ns=0.833 +ahb_period_ns=2.5"
 
 [[allow]]
 what = "unread_input"
