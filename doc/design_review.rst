@@ -523,3 +523,181 @@ die area and the latency count, and found them correct.
      - The plan states the basis, and the figures come from the sign-off's
        power and IR checks on the speed grade's layout.
      - the sign-off's power and IR checks
+
+Spare cells and ECO c
+---------------------
+
+The plan's section on spare cells and the metal-only ECO c was first read
+against the requirements with the failing cases SP1 to SP4, whose fixes it
+took before it was written down here. Once written, the section was read by
+one reviewer who had no part in it and had only the requirements and the plan,
+hunting faults at limits, errors and mode changes (SP5 to SP18). The reviewer
+recomputed the group's width and area (5.508 um, 1.487 um2), the counts and
+areas of every level (1,027 cells and 117.5 um2, 819 and 93.7 um2, both under
+0.2% of the core less the keep-out), both grids and their worst distance from
+a point (24.78 and 22.92 um), the context channels' groups, the RVT share of
+the flops and the speed grade's power estimate, and found them correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP1
+     - The synchronized core reset forces every clock gate open, so a stage
+       loads during reset even with ``out_ready`` low. A spare flop on an
+       ungated leaf whose hold mux takes the stage enable alone keeps its old
+       value (or X from power-up) through that reset while its neighbours
+       load, and the netlist differs from the patched RTL in next state.
+     - serious
+     - The hold mux takes the same enable net as the stage's clock gates,
+       reset term included, and the patched RTL writes the bit as a data bit
+       of that gated stage, without reset.
+     - ECO c's equivalence proof, and the patched testbench's reset in
+       mid-traffic with ``out_ready`` low (``test=reset_core``)
+   * - SP2
+     - A context written today with forward 0 sends its upstream frames to
+       the host with reason 7 and ``out_ctx`` 0. After ECO c the same frames
+       carry the matching key's context index.
+     - minor
+     - The plan and the interface specification state this change for
+       disabled sessions.
+     - the patched testbench's disabled-session cases (``test=exceptions``,
+       ``test=model``), checking the index
+   * - SP3
+     - Groups go only into channels with routing margin, and the base's key
+       channels have none, so registers there are far from a spare. A reach
+       of 28 um cannot be claimed for every site.
+     - minor
+     - The reach is stated as 28 um of wire in the datapath, and each area
+       without spares is listed with its reach.
+     - the own spare check on every level's final layout
+   * - SP4
+     - ECO a and ECO b add cells to the base's layers, and ECO c is routed
+       against the base's wires, so a stepping that carries ECO b has no
+       metal-only trap change.
+     - minor
+     - ECO c applies to wafers of ``eru``. Its script finds spares by query
+       and can run on another revision's database, without sign-off here.
+     - the integration notes
+   * - SP5
+     - The requirements count every cell toward the function and name two
+       ECOs. The spares (1,027 cells in the base) serve no function, and ECO c
+       changes what software sees on ``out_ctx``.
+     - serious
+     - Spares and ECO c are stated as additions of release 1.3 to the
+       requirements. Spares are counted apart from the function's cells and
+       kept out of the size estimate, and the interface specification's patch
+       states the software-visible change.
+     - not covered by a test: a question of scope
+   * - SP6
+     - The grid leaves 0.22 um between the worst point distance plus a
+       group's 3 um spread (27.78 um) and the 28 um reach. A group displaced
+       further by legalization at the west edge would put a site out of reach.
+     - serious
+     - The reach is judged on the final layout, with every group's real
+       cell positions, and a site out of reach fails the level. The measured
+       worst is 26.41 um in the base and the speed grade and 23.98 um in the
+       compact derivative.
+     - ``make check-spares`` and its derivatives' targets, in
+       ``make signoff``
+   * - SP7
+     - The key channels' reach (127.3 and 77.7 um) is a straight Manhattan
+       distance through the macros. A wire on M2 and M3 must go around them,
+       about 185 um.
+     - minor
+     - The plan states the reach as a distance that ignores the macros and
+       gives the path around them. The key channels stay without spares.
+     - not covered: the check does not route around macros
+   * - SP8
+     - "One group per 40 um" of a 167.94 um channel reads as five groups,
+       and the reason for the key channels cited an M6 reserve the table does
+       not show.
+     - minor
+     - One group for each whole 40 um, so four at 41.985 um. The reason names
+       the M3 reserve and the band's crossing nets on M6.
+     - ``make check-spares`` (24.68 um in each context channel)
+   * - SP9
+     - With the spares counted, the base's utilization would be 46.56%,
+       outside 46% +- 0.5.
+     - minor
+     - Starting utilization is the floorplan stage's figure, before the
+       spares are inserted, as the specification defines it. The floorplan
+       check reports the spares' cells and area beside it.
+     - ``make check-floorplan`` (46.41%, spares apart)
+   * - SP10
+     - A fixed instance is not moved by the legalizer, so "fixed through the
+       timing-driven placement and legalized with the rest" is contradictory.
+     - minor
+     - The spares are locked through the timing-driven placement and set back
+       to placed before detailed placement, which legalizes them.
+     - the placement stage's legality check
+   * - SP11
+     - Spares change the base's placement, tree and scan chains, which
+       release 1.2 froze for ECO a and ECO b.
+     - serious
+     - Release 1.3 is a new base: every level is laid out again and signed
+       off, and the ECO a and ECO b stages run again on the new base, whose
+       routed layout their frozen tables start from.
+     - the release run's ``make signoff`` of all six levels
+   * - SP12
+     - On ``eru_eco_c`` the used spares are no longer tied, and their groups
+       lack those cells, so the spare check would fail by construction.
+     - minor
+     - The ECO stage lists the spares it used. On ``eru_eco_c`` the check
+       takes that list, holds the unused spares to every rule and reports the
+       used ones.
+     - the spare check on ``eru_eco_c``
+   * - SP13
+     - The patched RTL clocks the trap bit through the stage's clock gate; the
+       netlist clocks it on an ungated leaf with a hold mux, and the spare
+       flop has only an inverted output.
+     - serious
+     - The hold mux takes the clock gates' enable net (SP1), which the
+       equivalence check proves against a clock gate taken as an enable.
+     - the sign-off's equivalence of ``eru_eco_c`` with the patched
+       synthesis and the own proof against the patched RTL
+   * - SP14
+     - A net that gains a sink loses its old wiring and is routed again on M2
+       and M3 alone, which changes its timing and can pull M4 to M7 into the
+       changed masks.
+     - serious
+     - The stage takes its inputs from nets close to the spares, the changed
+       masks are listed from both the new and the removed wiring, and the
+       level is timed at every corner by its sign-off.
+     - ECO c's mask list and sign-off
+   * - SP15
+     - ECO c has no timing budget, and a metal-only change cannot resize.
+     - minor
+     - The ECO gates are the nearest free spares, and the level must pass the
+       base's timing limits at SS and FF.
+     - the sign-off of ``eru_eco_c``
+   * - SP16
+     - "Wafers of ``eru``" includes wafers of releases 1.0 to 1.2, which
+       have no spares.
+     - serious
+     - ECO c applies to the base layers of release 1.3 alone.
+     - the sign-off's frozen base layers, started from release 1.3's routed
+       base
+   * - SP17
+     - Software cannot tell whether a part carries ECO c. A trap bit set on a
+       part without it forwards the session, and reason 7's ``out_ctx`` means
+       0 on one part and the index on the other.
+     - serious
+     - The slice has no identification register of its own. The integration
+       notes require the chip's stepping identification, outside the slice,
+       to change with the ECO c masks, and software to write the trap bit only
+       on steppings that carry it.
+     - not covered in the slice: the integration notes
+   * - SP18
+     - The speed grade's measured 148.9 mW does not follow from the plan's
+       basis, which scaled the cells alone (about 141.8 mW).
+     - minor
+     - The SRAMs' Liberty power also scales with the clock (34.0 to 40.5 mW);
+       only the 40 mW that the specification adds for the SRAMs is fixed. The
+       run record gives the split.
+     - run r31

@@ -582,3 +582,232 @@ Hot spots
   The latency is at its cap of 20 cycles, so a stage cannot be added there.
 - Hold at FF, where the base has 6.9 ps: faster cells on short paths would
   take from it.
+
+Spare cells and the metal-only ECO c
+------------------------------------
+
+After tapeout a change is cheapest when it leaves the base layers alone and
+is made in metal and via masks only. Release 1.2 has no spare cells, so no
+level can take such a change. Every level that can be taped out now carries
+spare cells, and one metal-only change, ECO c, is made on the routed base as a
+sixth level, ``eru_eco_c``. ECO a and ECO b stay placed-cell changes on the
+base.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the gates that a late fix of a few terms most often needs, one
+flop for a new state bit, and its own tie cells. Every cell is RVT, the
+threshold of nearly every gate and flop (17,890 of the base's 18,606 scan
+flops), at the smallest drive that synthesis may use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - width (um)
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.162
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.648
+   * - AO22 (a mux with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.486
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1.350
+   * - tie high, tie low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 0.162 each
+
+A group is 13 cells, 5.508 um of row or 1.487 um2.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+We want every site of the datapath within 28 um of wire (Manhattan) of a spare
+of each kind, so that a late change does not need long new wires. With groups
+at the middle of grid cells of pitch p by q, the farthest site of a cell is
+p/2 + q/2 from the group's point, and a group's cells spread up to about 3 um
+from it. The pitch therefore stays within 25 um both ways:
+
+- datapath of the base and the speed grade, north of the band: 1.080 to
+  197.640 um by 169.296 to 394.200 um, so 8 columns at 24.570 um and 9 rows at
+  24.989 um, 72 points, of which the one in the keep-out is dropped (71
+  groups), at most 24.78 um from a point
+- datapath of the compact derivative: 1.080 to 191.484 um by 169.296 to
+  345.600 um, so 8 by 8 points at 23.800 by 22.038 um, 63 groups outside the
+  keep-out, at most 22.92 um from a point
+- macro-band channels: one group for each whole 40 um of a channel whose
+  global route has margin, so 4 groups at 41.985 um in each context channel of
+  the base and the speed grade
+
+The channels of the band are taken one by one from their global route at the
+line where the key macros meet (nets against tracks, base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - M3
+     - M5
+     - groups
+   * - W0 | W1
+     - 235 / 359
+     - 155 / 252
+     - none: M3 and M6 keep their reserve for the band's crossing nets
+   * - W2 | W3
+     - 301 / 359
+     - 190 / 252
+     - none, as W0 | W1
+   * - C0 | C1
+     - 80 / 177
+     - 41 / 125
+     - 4
+   * - C2 | C3
+     - 5 / 177
+     - 6 / 125
+     - 4
+
+The compact derivative's channels get none. Its context channels have 2.6 um
+of rows between the macro halos, which hold their taps and the SRAM pins' hold
+buffers, and its key channels route only with the lowered M3 reserve (runs r19
+to r21).
+
+Areas without spares and their reach, measured by the spare check on the final
+layouts:
+
+- the base's and the speed grade's key channels: up to 127.3 um (W0 | W1) and
+  77.7 um (W2 | W3) from a spare of each kind, as a Manhattan distance that
+  ignores the macros (a wire around them on M2 and M3 is about 185 um)
+- the compact derivative's four channels: up to about 190 um
+- the keep-out, which has no rows
+
+The base and the speed grade have 79 groups (1,027 cells, 117.5 um2), the
+compact derivative 63 (819 cells, 93.7 um2), under 0.2% of the core less the
+keep-out in each. Spares are counted apart from the function's cells in every
+report (placed cells, hold buffers, threshold shares) and are no part of the
+size estimate. Starting utilization stays a floorplan-stage figure, so the
+slice's 46.41% and the derivative's 54.69% are unchanged, and the spares' area
+is reported beside them.
+
+Insertion and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The groups are inserted after the first global placement, into free sites
+  nearest each grid point, found by query (``flow/spares.tcl``). They are
+  locked through the timing-driven placement, set back to placed, and
+  legalized with the rest by detailed placement.
+- Every input of a gate is tied to its group's tie-high or tie-low cell, and
+  every output is open. Gates, tie cells and tie nets carry ``dont_touch``, so
+  that repair keeps them.
+- The flop carries no ``dont_touch``, because the tree builder stops at such a
+  sink. Its clock pin is on the root of ``clk_core``, so the tree builder hangs
+  it on the nearest ungated leaf, and it joins a scan chain by location, so the
+  shift simulation proves it clocked and scannable. Its ``D`` is tied low, so
+  in ``func`` it holds a constant that reaches only the next flop's scan input.
+  Repair may size it (one of 79 is ``SDFHx2`` in the base).
+- The own spare check (``make check-spares`` and its derivatives' targets)
+  reads each final layout: the count of each kind in every group, every
+  datapath site within the planned reach of each kind, inputs tied to the
+  group's own tie cells, outputs unloaded (a flop's output only on its scan
+  link), and every flop on a free leaf of ``clk_core`` and on a chain.
+
+Metal-only change ECO c
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The operator wants to send one session's frames to the host for inspection
+without removing its context. Action bit 2 of a context becomes its trap bit.
+The bit is reserved and written as 0 today, so tables written by current
+software keep their behaviour, apart from the index case below.
+
+- A frame whose context has the trap bit set goes to the host unmodified with
+  reason 7, as a frame of a context whose forward bit is 0 does. Reason 7
+  becomes "disabled or trapped" and keeps its place in the priority, in both
+  directions.
+- An upstream frame with reason 7 carries its matching key's context index in
+  ``out_ctx``, which is 0 today for every upstream host frame, so the host can
+  find the session. Downstream frames already carry ``in_ctx``. An upstream
+  frame of a disabled session therefore leaves with its index instead of 0,
+  which is the one change that current software sees. Keeping 0 for disabled
+  sessions would need the trap bit carried two more stages.
+- The upstream rewrite condition, which also returns the upstream spill
+  credit, takes the trap bit, so a trapped frame is neither shortened nor
+  credited.
+
+ECO c is the sixth level, ``eru_eco_c``, made on the routed base in metal and
+via layers only. No cell is added, removed, moved or resized, and only
+connections change:
+
+- The change takes spare gates and one spare flop, the nearest free ones of
+  each kind, found by query. A freed gate keeps its place, and its inputs are
+  tied to its group's tie cells.
+- The base's synthesis dropped action bits 3:2 after the context correction,
+  since nothing read them. The change recomputes the corrected trap bit from
+  the syndrome and the raw bit in the capture stage, and carries it one stage
+  on a spare flop on an ungated leaf. The flop's hold mux is selected by the
+  same enable net that the context stage's clock gates receive, reset term
+  included, since the synchronized core reset opens every gate and the stage
+  loads during reset even with ``out_ready`` low. In the patched RTL the bit
+  is a data bit of that gated stage like its neighbours, without reset.
+- The changed nets are routed with every other wire held. In a scratch
+  session from the patched DEF every other net becomes a special net with its
+  own shapes, the changed nets are routed on M2 and M3 alone, and their new
+  wiring is spliced into the patched DEF (``flow/eco_route.tcl``,
+  ``scripts/def_splice.py``). The splice fails unless every other net, every
+  special net, the fill and every cell are the same line for line as in the
+  base. A changed net loses its old wiring, so the changed masks are the
+  layers of the new wiring (V1, M2, V2 and M3) and those of the removed
+  wiring, which the stage lists.
+- The change is a patch in ``eco/`` (RTL, model, interface specification and
+  testbench) applied to a copy. Its final netlist is proved equal to the
+  patched RTL, and its sign-off has the base's limits with a frozen table that
+  keeps ports, pins, pin order, outline, base layers, clock tree and the
+  untouched layers.
+
+ECO c applies to the base layers of release 1.3, the first with spares, that
+is to those wafers of ``eru``. ECO a and ECO b add cells, so a stepping that
+carries either of them takes no ECO c masks. The ECO c script finds its spares
+and nets by query and can run on another revision's database, but only its
+run on the base is signed off. The slice has no identification register, so
+the chip's stepping identification, outside the slice, must change with the
+ECO c masks, and software writes the trap bit only on steppings that carry
+it.
+
+Speed grade power
+~~~~~~~~~~~~~~~~~
+
+The speed grade's power and IR drop were not judged in release 1.2, because
+the testbench's one clock option scaled both clocks. The testbench now has an
+option that sets the fabric clock's period alone, and the speed grade's power
+workload runs ``clk_core`` at 0.833 ns with ``clk_ahb`` at 2.5 ns. No other
+testbench change is made for the speed grade. On run r24's layout that
+workload draws 148.9 mW, against the estimate of about 157 mW, and the
+static drop is 0.30% and 0.34% per rail (run r31). Of the power, 40 mW is the
+specification's fixed addition for the SRAMs, 40.5 mW their Liberty power,
+which scales with the clock (34.0 mW at 1.0 GHz), and 68.4 mW the cells.
