@@ -16,7 +16,8 @@ define compact_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(COMPACT_TIMES)
 endef
 
-.PHONY: compact compact-place compact-early compact-band check-floorplan-compact hold-report-compact
+.PHONY: compact compact-place compact-early compact-band check-floorplan-compact hold-report-compact \
+  check-spares-compact
 
 compact: $(COMPACT_DIR)/6_final.def $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/6_final.png
 compact-place: $(COMPACT_DIR)/3_place.def
@@ -77,3 +78,7 @@ $(COMPACT_DIR)/reports/hold_buffers.rpt: $(COMPACT_DIR)/6_final.def scripts/hold
 	$(PYTHON) scripts/hold_buffers.py $(COMPACT_DIR)/6_final.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+check-spares-compact: $(COMPACT_DIR)/6_final.def scripts/check_spares.py flow/settings.tcl $(COMPACT_SETTINGS)
+	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) \
+	  $(COMPACT_DIR)/6_final.def $(COMPACT_DIR)/6_final.v

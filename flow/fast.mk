@@ -17,7 +17,7 @@ define fast_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FAST_TIMES)
 endef
 
-.PHONY: fast fast-place fast-early check-floorplan-fast hold-report-fast
+.PHONY: fast fast-place fast-early check-floorplan-fast hold-report-fast check-spares-fast
 
 fast: $(FAST_DIR)/6_final.def $(FAST_DIR)/6_final.gds $(FAST_DIR)/6_final.png
 fast-place: $(FAST_DIR)/3_place.def
@@ -66,6 +66,10 @@ $(FAST_DIR)/reports/hold_buffers.rpt: $(FAST_DIR)/6_final.def scripts/hold_buffe
 	$(PYTHON) scripts/hold_buffers.py $(FAST_DIR)/6_final.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+check-spares-fast: $(FAST_DIR)/6_final.def scripts/check_spares.py flow/settings.tcl $(FAST_SETTINGS)
+	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --settings $(FAST_SETTINGS) \
+	  $(FAST_DIR)/6_final.def $(FAST_DIR)/6_final.v
 
 # DROP-IN CHECK
 # The speed grade stands in the base's place, so its abstract's size and pin

@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_common.sdc constraints/eru_period.sdc
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/keepout.tcl flow/scan_swap.tcl flow/io_pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/route.tcl
 FIX_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/fix.tcl
@@ -26,7 +26,7 @@ define timed
 endef
 
 .PHONY: synth floorplan place cts route fix gds final image early check-floorplan check-floorplan-test \
-  hold-report hold-report-test link-report link-report-test clean-flow
+  hold-report hold-report-test link-report link-report-test check-spares check-spares-test clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/eru.synth.v
@@ -118,6 +118,38 @@ check-floorplan-test:
 	  fi; \
 	  if ! grep -qF "FAIL $$expect" $(FLOW_DIR)/case.log; then \
 	    cat $(FLOW_DIR)/case.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+
+# SPARE CELLS
+# The spare groups of the final layout against their plan: the cells of each
+# group, their reach over the datapath, tied inputs, open outputs, and the
+# flops on free clock leaves and scan chains.
+check-spares: $(FLOW_DIR)/6_final.def scripts/check_spares.py flow/settings.tcl
+	$(PYTHON) scripts/check_spares.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
+
+# The check must accept the good case and reject every other case for the
+# reason that its '# expect:' or '// expect:' line gives. A case stands in for
+# the good case's DEF or its netlist. The cases have no SRAM band, so they take
+# the compact derivative's settings, which give the channels no spares.
+SPARES_CASE_SETTINGS := --settings flow/settings.tcl --settings flow/settings_eru_compact.tcl
+SPARES_CASE_LOG := $(FLOW_DIR)/spares_case.log
+check-spares-test:
+	@mkdir -p $(FLOW_DIR)
+	@$(PYTHON) scripts/check_spares.py $(SPARES_CASE_SETTINGS) tests/cases/spares_good.def tests/cases/spares_good.v \
+	  > $(SPARES_CASE_LOG) 2>&1 || { cat $(SPARES_CASE_LOG); echo "tests/cases/spares_good: rejected"; exit 1; }
+	@echo "tests/cases/spares_good: accepted"
+	@for case in $(filter-out %_good.def %_good.v,$(wildcard tests/cases/spares_*.def tests/cases/spares_*.v)); do \
+	  def=tests/cases/spares_good.def; netlist=tests/cases/spares_good.v; \
+	  case $$case in *.def) def=$$case ;; *) netlist=$$case ;; esac; \
+	  expect=$$(sed -n -e 's/^# expect: //p' -e 's|^// expect: ||p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$case: no expect line"; exit 1; fi; \
+	  if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_SETTINGS) $$def $$netlist > $(SPARES_CASE_LOG) 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep "^FAIL " $(SPARES_CASE_LOG) | grep -qF "$$expect"; then \
+	    cat $(SPARES_CASE_LOG); echo "$$case: failed without '$$expect'"; exit 1; \
 	  fi; \
 	  echo "$$case: rejected ($$expect)"; \
 	done

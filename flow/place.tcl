@@ -20,12 +20,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Wire length alone, to give the scan chains their order by location.
 global_placement -density $place_density
 
+# SPARE CELLS
+# Placed into free sites ahead of the scan chains, which take the spare flops.
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 check_unconstrained 3_place_scan
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# The spares hold their sites through it, since nothing pulls them back to
+# their points, and are legalized with the rest afterwards.
+global_placement -timing_driven {*}$place_options -incremental -density $place_density
+foreach inst $spare_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # REPAIR
 # scan_en is held by case analysis in the functional mode, and still needs its

@@ -123,6 +123,36 @@ set scan_macro_clearance 10.0
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.35
+# Options of the timing-driven placement after the scan chains
+set place_options {}
+
+# SPARE CELLS
+# Each group holds these cells (kind, cell, count, tie of the inputs) and one
+# tie cell of each level for its inputs, at the smallest drive, in RVT, the
+# threshold of nearly every flop and gate. The flop is the design's own scan
+# flop and joins a chain. It carries no dont_touch, so that the tree builder
+# can clock it, and repair is free to size it.
+set spare_cells {
+  inv INVx1_ASAP7_75t_R 2 low
+  nand2 NAND2x1_ASAP7_75t_R 2 high
+  nor2 NOR2x1_ASAP7_75t_R 2 low
+  aoi22 AOI22x1_ASAP7_75t_R 1 high
+  oai22 OAI22x1_ASAP7_75t_R 1 low
+  xor2 XOR2x1_ASAP7_75t_R 1 low
+  ao22 AO22x1_ASAP7_75t_R 1 high
+  flop SDFHx1_ASAP7_75t_R 1 low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+# Every datapath site lies within this Manhattan distance (um) of a spare of
+# each kind. The grid pitch keeps the allowance for a group's own spread.
+set spare_reach 28.0
+set spare_spread 3.0
+# Channels with spare groups, one to each stretch of this length (um). The key
+# channels have none, because their global routes use the M3 and M6 tracks
+# that the reserve leaves.
+set spare_channel_pitch 40.0
+set spare_channels {C0|C1 C2|C3}
 
 # PORTS AND CLOCK TREE
 set port_buffer BUFx4f_ASAP7_75t_R

@@ -30,3 +30,16 @@ set side_pin_guard 0.5
 # macros meet, more than in the base, whose cells have 15% more room. M3 keeps
 # less in reserve than the base's 0.2 (run r21).
 set route_adjustments {M2 0.5 M3 0.15 M4 0.2 M5 0.25 M6 0.1 M7 0.25}
+
+# SPARE CELLS
+# The context channels' 2.6 um of rows hold their taps and the SRAM pins' hold
+# buffers, and the key channels have no tracks to spare (runs r19 to r21), so
+# the derivative's spares stand in the datapath alone.
+set spare_channels {}
+
+# PLACEMENT
+# The key compare cells stand in both key channels where the macros meet, and
+# the nets between them cross the band there. With the spare groups' placement
+# one gcell edge on that line stayed one track over in both global routes
+# (run r32), and routability-driven placement spreads them.
+set place_options {-routability_driven}

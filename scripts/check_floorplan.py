@@ -8,6 +8,7 @@ from collections import defaultdict
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4"}
 TOP_LAYER = 7
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = re.compile(r"^spare_")
 
 
 class CheckError(Exception):
@@ -230,8 +231,9 @@ def check_utilization(design, settings, masters, keepout, failures):
         free -= (shared[2] - shared[0]) * (shared[3] - shared[1])
     used = 0.0
     # Fill cells of a final layout take up the free sites and count as free.
+    # Spare cells are counted apart.
     for name, component in design["components"].items():
-        if component["master"].startswith("FILLER"):
+        if component["master"].startswith("FILLER") or SPARE.match(name):
             continue
         if component["master"] not in masters:
             raise CheckError(f"no LEF size for {component['master']} ({name})")
@@ -243,6 +245,17 @@ def check_utilization(design, settings, masters, keepout, failures):
     print(f"utilization {percent:.2f}% of the core less the keep-out (target {target:g} +- {tolerance:g})")
     if abs(percent - target) > tolerance:
         failures.append(("utilization", f"{percent:.2f}% is outside {target:g} +- {tolerance:g}%"))
+    return free / dbu / dbu
+
+
+def report_spares(design, masters, free):
+    spares = [component["master"] for name, component in design["components"].items() if SPARE.match(name)]
+    for master in spares:
+        if master not in masters:
+            raise CheckError(f"no LEF size for {master}")
+    area = sum(masters[master][0] * masters[master][1] for master in spares)
+    print(f"spares {len(spares)} cells, {area:.2f} um2 ({100.0 * area / free:.2f}% of the core less the keep-out), "
+          f"not in the utilization")
 
 
 def check_keepout(design, masters, sites, keepout, via_layers, failures):
@@ -338,14 +351,18 @@ def check_macros(design, settings, masters, failures):
 
 def check_slvt(design, settings, failures):
     flavours = defaultdict(int)
-    for component in design["components"].values():
+    spares = 0
+    for name, component in design["components"].items():
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"])
         if match and not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            if SPARE.match(name):
+                spares += 1
+                continue
             flavours[match.group(1)] += 1
     cells = sum(flavours.values())
     share = 100.0 * flavours["SL"] / cells if cells else 0.0
     limit = number(settings, "max_slvt_percent")
-    print(f"SLVT {flavours['SL']} of {cells} cells ({share:.1f}%, at most {limit:g}%)")
+    print(f"SLVT {flavours['SL']} of {cells} cells ({share:.1f}%, at most {limit:g}%), {spares} spare cells apart")
     if share > limit:
         failures.append(("slvt", f"{share:.1f}% of the cells are SLVT, more than {limit:g}%"))
 
@@ -444,7 +461,8 @@ def check_scan(design, settings, directions, failures):
             failures.append(("scan", f"chain {chain} holds flops of {sorted(map(str, domains))}, not {wanted} alone"))
     if scan_flops - stitched:
         failures.append(("scan", f"{len(scan_flops - stitched)} scan flops are on no chain"))
-    print(f"scan: {len(stitched)} of {len(scan_flops)} scan flops on {chains} chains")
+    spares = sum(1 for flop in stitched if SPARE.match(flop))
+    print(f"scan: {len(stitched)} of {len(scan_flops)} scan flops on {chains} chains, {spares} of them spares")
 
 
 def main():
@@ -468,7 +486,8 @@ def main():
         # Starting utilization is defined after the floorplan, before repair and fill.
         start = read_def(arguments.floorplan) if arguments.floorplan else design
         check_outline(design, settings, failures)
-        check_utilization(start, settings, masters, keepout, failures)
+        free = check_utilization(start, settings, masters, keepout, failures)
+        report_spares(design, masters, free)
         check_keepout(design, masters, sites, keepout, via_layers, failures)
         check_pin_sides(design, failures)
         check_macros(design, settings, masters, failures)

@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 SCAN_FLOP = re.compile(r"^SDFH")
 SCAN_INPUT_PIN = "SI"
@@ -210,6 +211,7 @@ def classify(ports, instances, masters):
     areas = defaultdict(float)
     parts = defaultdict(int)
     cells = defaultdict(int)
+    spare_links = 0
     for cell, name, pins in instances:
         if not HOLD_NAME.match(name):
             continue
@@ -229,6 +231,8 @@ def classify(ports, instances, masters):
                 parts[SCAN_PARTS[2]] += 1
             else:
                 parts[SCAN_PARTS[1]] += 1
+            if SPARE_NAME.match(start[1]) or any(SPARE_NAME.match(end[1]) for end in scan):
+                spare_links += 1
         elif any(end[0] != "port" and masters[end[0]]["block"] for end in ends):
             kind = "SRAM inputs"
         elif start[0] == "port":
@@ -242,9 +246,12 @@ def classify(ports, instances, masters):
         cells[cell] += 1
 
     placed = [cell for cell, name, pins in instances
-              if not masters[cell]["block"] and not cell.startswith(("FILLER", "TAPCELL"))]
+              if not masters[cell]["block"] and not cell.startswith(("FILLER", "TAPCELL"))
+              and not SPARE_NAME.match(name)]
     placed_area = sum(masters[cell]["area"] for cell in placed)
-    return counts, areas, parts, cells, len(placed), placed_area
+    spares = [cell for cell, name, pins in instances if SPARE_NAME.match(name)]
+    spare_area = sum(masters[cell]["area"] for cell in spares)
+    return counts, areas, parts, cells, len(placed), placed_area, (len(spares), spare_area, spare_links)
 
 
 # REPORT
@@ -257,7 +264,7 @@ def main():
     try:
         masters = read_lefs(lef_files(arguments.settings))
         ports, instances = read_netlist(arguments.netlist)
-        counts, areas, parts, cells, placed, placed_area = classify(ports, instances, masters)
+        counts, areas, parts, cells, placed, placed_area, spares = classify(ports, instances, masters)
     except (ReportError, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -273,7 +280,9 @@ def main():
     print(f"{'total':<28} {total:>8} {total_area:>10.2f}")
     for cell in sorted(cells):
         print(f"cell {cell:<23} {cells[cell]:>8}")
-    print(f"standard cells without fill and taps: {placed}, {placed_area:.2f} um2")
+    print(f"standard cells without fill, taps and spares: {placed}, {placed_area:.2f} um2")
+    print(f"spare cells apart: {spares[0]}, {spares[1]:.2f} um2, with {spares[2]} hold buffers on the scan links "
+          f"of spare flops")
     print(f"hold buffers: {100.0 * total / placed:.1f}% of those cells, {100.0 * total_area / placed_area:.1f}% of their area")
     return 0
 
