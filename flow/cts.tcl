@@ -41,6 +41,16 @@ foreach inst [$block getInsts] {
 # TREES
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   {*}[tree_limits]
+
+# TRUNK
+# On a deep tree the builder joins far branches in twos to fours from the root
+# down, with the buffers of each joint side by side. Registers on either side
+# of such a joint share only the path above it, so their hold checks get little
+# reconvergence credit. Where the setting asks for it, the buffers of each such
+# joint are merged before the tree is timed.
+if {$clock_sibling_reach > 0} {
+  source flow/clock_trunk.tcl
+}
 estimate_parasitics -placement
 
 # ARRIVALS

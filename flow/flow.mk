@@ -9,7 +9,8 @@ SDC_FILES := constraints/eru_func.sdc constraints/eru_shift.sdc constraints/eru_
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/keepout.tcl flow/scan_swap.tcl flow/io_pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/cts.tcl flow/scan_reorder.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/cts.tcl flow/clock_trunk.tcl \
+  flow/scan_reorder.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/checks.tcl tools/layout.tcl flow/route.tcl
 FIX_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/fix.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/final.tcl

@@ -162,6 +162,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 50
+# Trunk buffers within this reach (um) of a sibling are merged once the tree
+# is built (0: never).
+set clock_sibling_reach 0
 # The SRAM clocks lead the registers that feed the SRAM inputs, so the SRAM
 # hold times are met without padding every input.
 set sram_clock_lead 40
