@@ -158,3 +158,60 @@ build/%/equiv/final/proved: build/%/flow/6_final.def build/%/synth/eru.synth.v b
 
 equivalence-%: build/%/equiv/final/proved
 	@echo "$* final netlist: $$(cat $<)"
+
+# METAL-ONLY REVISION
+# Sign-off proves the final netlist equal to the base's synthesized netlist
+# with the recipe's gates. That netlist is proved here equal to the revision's
+# own synthesis, register by register with clock gates taken as enables, since
+# the trap flop sits on a free clock leaf behind a hold mux, and the revision's
+# synthesis equal to its patched RTL.
+build/eco_c/equiv/eco/proved: build/eco_c/synth/eru.eco.v build/eco_c/synth/eru.synth.v $(EQUIV_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp build/eco_c/synth/eru.synth.v $(@D)/in/revision.v
+	cp build/eco_c/synth/eru.eco.v $(@D)/in/eco.v
+	{ echo "input_paths: [in/revision.v, in/eco.v]"; \
+	  echo "verilog_design1_top: $(EQUIV_TOP)"; \
+	  echo "verilog_design2_top: $(EQUIV_TOP)"; \
+	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "clock: [clk_core, clk_ahb]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "registers: paired"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(@D)/job.yaml
+	@cd $$(readlink -f $(@D)) || exit 1; \
+	start=$$(date +%s); \
+	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	verdict=$$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //'); \
+	echo "$(@D): exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
+	if [ $$status -ne 0 ]; then tail -5 run.log; echo "$(@D): expected exit 0"; exit 1; fi; \
+	echo "$$verdict" > proved
+
+build/eco_c/equiv/synth/proved: build/eco_c/synth/eru.synth.v build/eco_c/src/design.json $(EQUIV_FILES)
+	$(call equiv_run,$(@D),,cp build/eco_c/synth/eru.synth.v $(@D)/in/net.v,0,proved,$(call equiv_revision_rtl,build/eco_c/src/design.json),build/eco_c/synth/stages)
+
+# The same proof of a recipe with one wrong input must find a difference.
+build/eco_c/equiv/fault/refuted: tests/cases/eco_c_fault.tsv build/eco_c/synth/eru.synth.v $(SYNTH_DIR)/eru.synth.v \
+  scripts/spares_netlist.py $(EQUIV_FILES) | build/eco_c/equiv/eco/proved
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(PYTHON) scripts/spares_netlist.py tests/cases/eco_c_fault.tsv $(SYNTH_DIR)/eru.synth.v $(@D)/in/eco.v \
+	  --flop-name '$(ECO_C_TRAP_REGISTER)'
+	cp build/eco_c/synth/eru.synth.v $(@D)/in/revision.v
+	sed 's/^threads: .*/threads: $(EQUIV_THREADS)/' build/eco_c/equiv/eco/job.yaml > $(@D)/job.yaml
+	@cd $$(readlink -f $(@D)) || exit 1; \
+	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	verdict=$$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //'); \
+	echo "$(@D): exit $$status, $${verdict:-no verdict}"; \
+	if [ $$status -ne 1 ]; then tail -5 run.log; echo "$(@D): expected exit 1, a difference"; exit 1; fi; \
+	echo "$$verdict" > refuted
+
+.PHONY: equivalence-eco_c
+equivalence-eco_c: build/eco_c/equiv/synth/proved build/eco_c/equiv/eco/proved build/eco_c/equiv/fault/refuted
+	@echo "eco_c synthesis against its RTL: $$(cat build/eco_c/equiv/synth/proved)"
+	@echo "eco_c recipe netlist against its synthesis: $$(cat build/eco_c/equiv/eco/proved)"
+	@echo "eco_c recipe with one wrong input: $$(cat build/eco_c/equiv/fault/refuted)"
