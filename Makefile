@@ -33,7 +33,7 @@ test:
 base-checks:
 	$(MAKE) equivalence equivalence-test
 	$(MAKE) early
-	$(MAKE) check-floorplan-test hold-report-test link-report-test eco-count-test
+	$(MAKE) check-floorplan-test hold-report-test link-report-test eco-count-test check-spares-test eco-c-recipe-test
 	$(MAKE) check-scan-test check-xprop-test check-credit-monitor-test
 	$(MAKE) check-trial-test check-dropin-test
 
@@ -67,11 +67,11 @@ fast-placed:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 7
-SIGNOFF_LEVELS := eru $(addprefix eru_,$(ECO_REVISIONS)) $(COMPACT) $(FAST)
+SIGNOFF_LEVELS := eru $(addprefix eru_,$(ECO_REVISIONS) $(METAL_REVISIONS)) $(COMPACT) $(FAST)
 LAYOUT_TARGET_eru := final
 LAYOUT_TARGET_eru_compact := compact
 LAYOUT_TARGET_eru_fast := fast
-$(foreach revision,$(ECO_REVISIONS),$(eval LAYOUT_TARGET_eru_$(revision) := $(revision)))
+$(foreach revision,$(ECO_REVISIONS) $(METAL_REVISIONS),$(eval LAYOUT_TARGET_eru_$(revision) := $(revision)))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-inputs-,$(SIGNOFF_LEVELS)) \
   $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix own-checks-,$(SIGNOFF_LEVELS))
@@ -107,6 +107,7 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 own-checks-eru:
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-spares || failed="$$failed check-spares"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
@@ -123,9 +124,21 @@ $(addprefix own-checks-eru_,$(ECO_REVISIONS)): own-checks-eru_%:
 	$(MAKE) check-trial-eru_$* || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
+# The metal-only revision has the base's own checks on its layout, and its
+# netlist is proved against the patched RTL through the revision's synthesis.
+own-checks-eru_eco_c:
+	@failed=""; \
+	$(MAKE) check-eco_c || failed="$$failed own checks"; \
+	$(MAKE) equivalence-eco_c || failed="$$failed equivalence"; \
+	$(MAKE) hold-report-eco_c || failed="$$failed hold-report"; \
+	$(MAKE) check-models-eru_eco_c || failed="$$failed check-models"; \
+	$(MAKE) check-trial-eru_eco_c || failed="$$failed check-trial"; \
+	if [ -n "$$failed" ]; then echo "eru_eco_c failed:$$failed"; exit 1; fi
+
 own-checks-$(COMPACT):
 	@failed=""; \
 	$(MAKE) check-floorplan-compact || failed="$$failed check-floorplan"; \
+	$(MAKE) check-spares-compact || failed="$$failed check-spares"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(COMPACT_DIR)/6_final.v SCAN_DIR=build/$(COMPACT)/scan || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) hold-report-compact || failed="$$failed hold-report"; \
@@ -137,6 +150,7 @@ own-checks-$(COMPACT):
 own-checks-$(FAST):
 	@failed=""; \
 	$(MAKE) check-floorplan-fast || failed="$$failed check-floorplan"; \
+	$(MAKE) check-spares-fast || failed="$$failed check-spares"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FAST_DIR)/6_final.v SCAN_DIR=build/$(FAST)/scan || failed="$$failed check-scan"; \
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) hold-report-fast || failed="$$failed hold-report"; \

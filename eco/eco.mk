@@ -4,7 +4,10 @@
 # base in build/flow stays as it is.
 .SECONDEXPANSION:
 
-ECO_REVISIONS := $(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch))))
+# A metal-only revision takes spare cells on the base's routed layout instead
+# of added cells, by a stage of its own.
+METAL_REVISIONS := eco_c
+ECO_REVISIONS := $(filter-out $(METAL_REVISIONS),$(patsubst eco/%/,%,$(sort $(dir $(wildcard eco/*/*.patch)))))
 ECO_COPIED := $(shell find rtl tb model constraints -type f) doc/interface.rst design.json
 ECO_BUDGET := 500
 ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/eco_timing.tcl flow/fix.tcl scripts/eco_cone.py
@@ -78,7 +81,7 @@ $(ECO_REVISIONS): %: build/%/flow/6_final.gds build/%/flow/6_final.png
 
 # OWN CHECKS ON A REVISION
 # Instances added and moved against the budget, scan shift through every chain,
-# the four-state reset check on the patched RTL and the floorplan check.
+# the four-state reset check on the patched RTL, the floorplan check and the spare check.
 build/%/flow/reports/eco_count.rpt: build/%/flow/6_final.def scripts/eco_count.py
 	$(PYTHON) scripts/eco_count.py $(FLOW_DIR)/6_final.def $< --budget $(ECO_BUDGET) > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
@@ -93,6 +96,8 @@ $(addprefix check-,$(ECO_REVISIONS)): check-%: build/%/flow/reports/eco_count.rp
 	  XCHECK_TB=build/$*/src/tb || failed="$$failed check-xprop"; \
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.def build/$*/flow/6_final.def \
 	  || failed="$$failed check-floorplan"; \
+	$(PYTHON) scripts/check_spares.py build/$*/flow/6_final.def build/$*/flow/6_final.v \
+	  || failed="$$failed check-spares"; \
 	if [ -n "$$failed" ]; then echo "$*: failed:$$failed"; exit 1; fi; echo "$*: own checks PASS"
 
 # The count must pass the start case against itself and reject the case that
@@ -109,3 +114,75 @@ eco-count-test:
 	grep -qF "$$expect" build/eco_count_case.log \
 	  || { cat build/eco_count_case.log; echo "eco-count-test: failed without '$$expect'"; exit 1; }; \
 	echo "tests/cases/eco_count_over.def: rejected ($$expect)"
+
+# METAL-ONLY ECO C
+# The stage connects spare cells on the base's routed database as the recipe
+# says (flow/eco_c.tcl), then routes the changed nets alone with every other
+# wire held and splices them into the patched DEF (flow/eco_route.tcl). The
+# database and the netlist of the final layout are read back from its DEF.
+ECO_C_DIR := build/eco_c/flow
+ECO_C_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/eco_c.tcl flow/eco_route.tcl flow/eco_final.tcl \
+  scripts/def_splice.py eco/eco_c/spares.tsv
+
+.PHONY: eco_c check-eco_c eco-c-recipe-test
+
+$(ECO_C_DIR)/6_final.def: $(FLOW_DIR)/6_final.def $(ECO_C_SCRIPTS)
+	mkdir -p $(@D)/reports
+	ECO_REVISION=eco_c $(PNR) flow/eco_c.tcl > $(@D)/6_eco.log 2>&1 \
+	  || { tail -30 $(@D)/6_eco.log; echo "ECO c stage failed, see $(@D)/6_eco.log"; exit 1; }
+	ECO_ROUTE_DEF=$(@D)/6_eco.def ECO_ROUTE_NETS=$(@D)/eco_nets.txt ECO_ROUTE_OUT=$(@D)/6_routed.def \
+	  ECO_ROUTE_BASE=$(FLOW_DIR)/6_final.def PYTHON=$(PYTHON) $(PNR) flow/eco_route.tcl > $(@D)/6_eco_route.log 2>&1 \
+	  || { tail -30 $(@D)/6_eco_route.log; echo "ECO c routing failed, see $(@D)/6_eco_route.log"; exit 1; }
+	ERU_DEF=$(@D)/6_routed.def ERU_OUT=$(@D)/6_final $(PNR) flow/eco_final.tcl > $(@D)/6_final.log 2>&1 \
+	  || { tail -30 $(@D)/6_final.log; exit 1; }
+	cp $(@D)/6_routed.def $@
+	cat $(@D)/reports/eco_spares.rpt $(@D)/reports/eco_route_layers.rpt
+
+eco_c: $(ECO_C_DIR)/6_final.gds $(ECO_C_DIR)/6_final.png
+
+# The revision's netlist for sign-off: the base's synthesized netlist with the
+# recipe's gates, whose flop is named as the patched synthesis names the trap
+# bit, so that each proof pairs them.
+ECO_C_TRAP_REGISTER := u_ctx.g_group[0].group_q[13]$$_DFF_P_
+build/eco_c/synth/eru.eco.v: $(SYNTH_DIR)/eru.synth.v eco/eco_c/spares.tsv scripts/spares_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spares_netlist.py eco/eco_c/spares.tsv $< $@ --flop-name '$(ECO_C_TRAP_REGISTER)'
+
+# Own checks of the metal-only revision: no cell added, removed, moved or
+# resized, the spare check with the used spares listed, scan shift, the
+# four-state reset check on the patched RTL and the floorplan check.
+check-eco_c: $(ECO_C_DIR)/6_final.def scripts/eco_count.py scripts/check_spares.py
+	@failed=""; \
+	$(PYTHON) scripts/eco_count.py $(FLOW_DIR)/6_final.def $< --budget 0 > $(ECO_C_DIR)/reports/eco_count.rpt \
+	  || failed="$$failed eco-count"; \
+	sed -n '1,/^$$/p' $(ECO_C_DIR)/reports/eco_count.rpt; \
+	$(PYTHON) scripts/check_spares.py --used $(ECO_C_DIR)/reports/eco_spares.rpt $< $(ECO_C_DIR)/6_final.v \
+	  || failed="$$failed check-spares"; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_C_DIR)/6_final.v SIM_DIR=build/eco_c/tb \
+	  SCAN_TB=build/eco_c/src/tb || failed="$$failed check-scan"; \
+	$(MAKE) --no-print-directory check-xprop SIM_DIR=build/eco_c/tb XCHECK_RTL=build/eco_c/src/rtl \
+	  XCHECK_TB=build/eco_c/src/tb || failed="$$failed check-xprop"; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.def $< \
+	  || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "eco_c: failed:$$failed"; exit 1; fi; echo "eco_c: own checks PASS"
+
+# A recipe that names a net the base lacks, or a load on another net, must stop
+# the stage.
+eco-c-recipe-test:
+	@for case in tests/cases/eco_c_spares_*.tsv; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(PYTHON) scripts/spares_netlist.py $$case $(SYNTH_DIR)/eru.synth.v build/eco_c_case.v > build/eco_c_case.log 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  grep -qF "$$expect" build/eco_c_case.log || { cat build/eco_c_case.log; echo "$$case: failed without '$$expect'"; exit 1; }; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
+
+# Hold buffers of the revision, which takes none of its own
+.PHONY: hold-report-eco_c
+hold-report-eco_c: $(ECO_C_DIR)/reports/hold_buffers.rpt
+
+$(ECO_C_DIR)/reports/hold_buffers.rpt: $(ECO_C_DIR)/6_final.def scripts/hold_buffers.py
+	$(PYTHON) scripts/hold_buffers.py $(ECO_C_DIR)/6_final.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@

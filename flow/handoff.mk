@@ -1,8 +1,9 @@
 HANDOFF_DIR := build/handoff
-REVISIONS := eru eru_eco_a eru_eco_b eru_compact eru_fast
+REVISIONS := eru eru_eco_a eru_eco_b eru_eco_c eru_compact eru_fast
 LAYOUT_eru := $(FLOW_DIR)
 LAYOUT_eru_eco_a := build/eco_a/flow
 LAYOUT_eru_eco_b := build/eco_b/flow
+LAYOUT_eru_eco_c := build/eco_c/flow
 LAYOUT_eru_compact := build/eru_compact/flow
 LAYOUT_eru_fast := build/eru_fast/flow
 HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl
@@ -13,6 +14,7 @@ HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl
 CELL_eru := eru
 CELL_eru_eco_a := eru
 CELL_eru_eco_b := eru
+CELL_eru_eco_c := eru
 CELL_eru_compact := eru_compact
 CELL_eru_fast := eru_fast
 
