@@ -138,7 +138,8 @@ $(ECO_C_DIR)/6_final.def: $(FLOW_DIR)/6_final.def $(ECO_C_SCRIPTS)
 	cp $(@D)/6_routed.def $@
 	cat $(@D)/reports/eco_spares.rpt $(@D)/reports/eco_route_layers.rpt
 
-eco_c: $(ECO_C_DIR)/6_final.gds $(ECO_C_DIR)/6_final.png
+# Sign-off also reads the patched sources and the recipe netlist.
+eco_c: $(ECO_C_DIR)/6_final.gds $(ECO_C_DIR)/6_final.png build/eco_c/synth/eru.eco.v build/eco_c/src/design.json
 
 # The revision's netlist for sign-off: the base's synthesized netlist with the
 # recipe's gates, whose flop is named as the patched synthesis names the trap
@@ -151,7 +152,7 @@ build/eco_c/synth/eru.eco.v: $(SYNTH_DIR)/eru.synth.v eco/eco_c/spares.tsv scrip
 # Own checks of the metal-only revision: no cell added, removed, moved or
 # resized, the spare check with the used spares listed, scan shift, the
 # four-state reset check on the patched RTL and the floorplan check.
-check-eco_c: $(ECO_C_DIR)/6_final.def scripts/eco_count.py scripts/check_spares.py
+check-eco_c: $(ECO_C_DIR)/6_final.def build/eco_c/src/design.json scripts/eco_count.py scripts/check_spares.py
 	@failed=""; \
 	$(PYTHON) scripts/eco_count.py $(FLOW_DIR)/6_final.def $< --budget 0 > $(ECO_C_DIR)/reports/eco_count.rpt \
 	  || failed="$$failed eco-count"; \
