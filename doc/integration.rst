@@ -150,6 +150,48 @@ synchronizers, so that ``rst_core_n`` drives the flops directly. Both must be 0
 in functional operation. The SRAMs are not on the chains and have no built-in
 self-test.
 
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells for late changes in metal
+and via layers. A group holds two inverters, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, an AO22 (a mux with an inverter), one scan flop and a tie-high
+and a tie-low cell, all RVT at the smallest drive. Its instances are named
+``spare_<group>_<kind>_<n>``, with the group named by its column and row, such
+as ``spare_d3r1_nand2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um2)
+     - reach in the datapath
+     - areas without spares
+   * - ``eru``, its revisions, ``eru_fast``
+     - 79 (71 in the datapath, 4 in each context channel)
+     - 1,027
+     - 117.5
+     - every site within 26.4 um of a spare of each kind
+     - key channels, up to 127.3 um (W0 | W1) and 77.7 um (W2 | W3) in a
+       straight line through the macros
+   * - ``eru_compact``
+     - 63, in the datapath
+     - 819
+     - 93.7
+     - within 24.2 um
+     - all four channels, up to about 190 um
+
+A late change can take the gates with their inputs tied to their group's tie
+cells and their outputs open. The spare flops are clocked from free leaves of
+``clk_core`` and sit on the scan chains with ``D`` tied low, so a change that
+uses one keeps its clock and scan link and drives ``D``. A bit that must load
+with a gated stage takes a hold mux on its ``D``, selected by that stage's
+clock-gate enable, since the flop's own clock is not gated (ECO c does so).
+Spares are not counted among the function's cells or in the starting
+utilization.
+
 Choosing a level
 ----------------
 
@@ -223,7 +265,7 @@ the ECO revisions, since those exist only on the base's outline.
 Revisions
 ---------
 
-Three revisions of the base are handed over, each with its own views. They
+Four revisions of the base are handed over, each with its own views. They
 share the outline, the pins, the placement of the base and its clock trees, so
 any of them can replace another in the chip's floorplan without changes to the
 top.
@@ -244,8 +286,22 @@ top.
      - ``STATUS.LENGTH``, a sticky flag for a PPPoE length that disagrees with
        the received length, cleared by writing 1
      - software needs to see malformed session frames
+   * - ``eru_eco_c``
+     - action bit 2 of a context traps its session's frames to the host with
+       reason 7, and upstream frames with reason 7 carry their context index
+     - the control plane must inspect a session's frames without removing its
+       context
 
-The two changes are made on the base independently, so no revision holds both.
+The three changes are made on the base independently, so no revision holds
+two. ECO a and ECO b add cells on the base's layers. ECO c is made in metal and
+via layers alone, on spare cells of the base of release 1.3, so its masks go
+only onto wafers of that base and never onto a stepping that carries ECO a or
+ECO b. The slice has no identification register, so the chip's stepping
+identification, outside the slice, must change with the ECO c masks, and
+software must write the trap bit only on a stepping that carries them. On
+``eru_eco_c`` an upstream frame of a disabled session (forward bit 0) leaves
+with its context index in ``out_ctx`` instead of 0. That is the one change that
+tables written for the base can see, since they write action bit 2 as 0.
 Each revision's specification is the interface specification with the
 revision's patch applied. Software written for the base runs unchanged on
 ``eru_eco_b``, whose flag sits in a bit that reads 0 on the base.
