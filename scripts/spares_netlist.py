@@ -96,7 +96,8 @@ def apply(rows, text, prefix, flop_name, clock):
         master, _, output = KINDS[row["kind"]]
         connections = [(pin, source(reference)) for pin, reference in row["pins"].items()]
         connections.append((output, outputs[row["name"]]))
-        instance = prefix + row["name"]
+        # Cells and nets share no name, which some readers refuse.
+        instance = prefix + row["name"] + "_cell"
         if row["kind"] == "flop":
             if "CLK" not in row["pins"]:
                 connections.append(("CLK", clock))
