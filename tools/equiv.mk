@@ -114,8 +114,13 @@ equivalence-test: equivalence-synth $(EQUIV_DIR)/fault/refuted
 EQUIV_DIFFERENCES := 500
 # With four threads the same job now and then stopped at the first difference
 # and left thousands of points undecided (one run in four here, and twice in a
-# release build); with one it listed them all in every run and took as long.
+# release build); with one it listed them all in every run and took as long,
+# until release run r35 met it once with one thread too (eco_a: 1 difference,
+# 3,883 points undecided, the list marked cut short). The job therefore runs
+# up to three times, and only a run that exits 1 with its list marked complete
+# gives the points; three cut lists fail the step.
 EQUIV_DIFF_THREADS := 1
+EQUIV_DIFF_ATTEMPTS := 3
 equiv_revision_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tools/equiv.mk tools/equiv_points.py
@@ -136,11 +141,15 @@ build/%/synth/changed.txt: build/%/synth/eru.synth.v $(EQUIV_SYNTH_NETLIST) tool
 	  echo "max_reported_differences: $(EQUIV_DIFFERENCES)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > build/$*/equiv/diff/job.yaml
-	@cd $$(readlink -f build/$*/equiv/diff) || exit 1; \
-	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
-	echo "build/$*/equiv/diff: exit $$status, $$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //')"; \
-	if [ $$status -ne 1 ]; then tail -5 run.log; echo "expected exit 1, a difference"; exit 1; fi
-	$(PYTHON) tools/equiv_points.py build/$*/equiv/diff/report.json > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@for attempt in $$(seq $(EQUIV_DIFF_ATTEMPTS)); do \
+	  ( cd $$(readlink -f build/$*/equiv/diff) && rm -f report.json && \
+	    timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	    echo "build/$*/equiv/diff: attempt $$attempt, exit $$status, $$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //')"; \
+	    if [ $$status -ne 1 ]; then tail -5 run.log; echo "expected exit 1, a difference"; exit 2; fi ) || exit 1; \
+	  if $(PYTHON) tools/equiv_points.py build/$*/equiv/diff/report.json > $@.tmp; then break; fi; \
+	  rm -f $@.tmp; \
+	done; \
+	test -f $@.tmp || { echo "build/$*/equiv/diff: every list of differences was cut short"; exit 1; }
 	mv $@.tmp $@
 	@echo "$@: $$(grep -c . $@) changed points"
 
