@@ -30,6 +30,10 @@ base's (see `Cell names`_).
      - ``build/eco_b/flow``
      - ``make handoff-eru_eco_b``
      - ``views/eru_eco_b/``
+   * - ``eru_eco_c``
+     - ``build/eco_c/flow``
+     - ``make handoff-eru_eco_c``
+     - ``views/eru_eco_c/``
    * - ``eru_compact`` (derivative)
      - ``build/eru_compact/flow``
      - ``make handoff-eru_compact``
@@ -111,13 +115,17 @@ equal to the view that the layout gives, apart from the name.
      - ``eru``
    * - ``eru_eco_b``
      - ``eru``
+   * - ``eru_eco_c``
+     - ``eru``
    * - ``eru_compact``
      - ``eru_compact``
    * - ``eru_fast``
      - ``eru_fast``
 
 The ECO revisions keep ``eru`` because they replace the base. The top swaps
-their views for the base's without touching its netlist. The derivatives stand
+their views for the base's without touching its netlist. ``eru_eco_c`` changes
+only metal and via layers, so its GDS keeps the base's base layers, and its
+views are built from its own layout like the others'. The derivatives stand
 beside the base in one library, so each needs a name of its own.
 
 .. list-table::

@@ -6,16 +6,19 @@ hashed session lookup, inserts it into downstream frames from a context table,
 and sends frames that cannot be rewritten to the host with a reason code. It is
 one flat ASAP7 block at 1.0 GHz with a 512-bit segment bus in and out, 8 key and
 4 context SRAM macros, and an AHB-Lite slave on a 400 MHz fabric clock for table
-maintenance. It comes in three levels: the base `eru` (198.72 x 395.28 um), with
-two ECO revisions, the compact derivative `eru_compact` (192.564 x 346.68 um,
+maintenance. It comes in six levels: the base `eru` (198.72 x 395.28 um), with
+three ECO revisions, the compact derivative `eru_compact` (192.564 x 346.68 um,
 85% of the base's area) for denser chips, and the speed grade `eru_fast`, the
-base's outline and pins laid out for a 1.2 GHz core clock. All three have the
-same function, ports and port budgets, and each has its own cell name in its
-hand-off views.
+base's outline and pins laid out for a 1.2 GHz core clock. The ECO revisions
+`eru_eco_a` and `eru_eco_b` add cells on the routed base; `eru_eco_c` (a trap
+bit for inspecting a session's frames) is made in metal and via layers alone
+on the base's spare cells. From release 1.3 every level carries spare cell
+groups for such late changes. The derivatives have the base's function, ports
+and port budgets, and each has its own cell name in its hand-off views.
 
 <img src="runs/layout.png" width="200" alt="base: datapath north, SRAM band south"> <img src="runs/layout_eru_compact.png" width="194" alt="compact derivative on a shorter die"> <img src="runs/layout_eru_fast.png" width="200" alt="speed grade in the base's outline">
 
-*Final layouts of the base (run r11; runs r13, r22, r27 and r28 gave the same layout), the compact derivative (run r21, as in r22, r27 and r28) and the speed grade (run r24, as in r27 and r28): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places.*
+*Final layouts of the base, the compact derivative and the speed grade with their spare groups (commit 43d43bf and later, as built in run r35): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places. ECO c's 36 changed nets do not show at this scale.*
 
 ## Release 1.2
 
@@ -165,25 +168,44 @@ Closed:
   grade (power and IR drop listed), every own check passing. Run r27 on
   c076acb had to finish its sign-offs by hand after three side by side ran out
   of memory.
+- The speed grade's power and static IR drop at 1.2 GHz: the testbench's
+  option for the fabric clock's period alone runs the workload with
+  `clk_core` at 0.833 ns and `clk_ahb` at 2.5 ns, 148.93 mW and 0.30% /
+  0.34% on run r24's layout (run r31). `signoff/pending` is empty again.
+- Every Tcl script outside `tools/`, procedures and hand-off scripts
+  included, keeps to OpenROAD's commands and options; the layout tool's own
+  wire-shape iterator and trial routing options moved into the layout hook
+  in `tools/` (commits ee995ce, 60810c1), and the base's tree, final stage and
+  views were rebuilt byte for byte.
+- Spare cells and the metal-only ECO c: plan and review (rows SP1 to SP18 in
+  `doc/design_review.rst`), spare groups in every level with the own spare
+  check (run r32), and `eru_eco_c` made on the routed base in metal and via
+  layers alone, with no cell added, removed, moved or resized, its recipe
+  netlist proved equal to the patched RTL's synthesis and that to the patched
+  RTL (run r34).
+- The speed grade's hold buffers: the cause found in run r29 was read again at
+  the tree's top (twin trunk buffers at the root, less reconvergence credit),
+  and merging them took 228 of 8,800 hold buffers off on the layout with
+  spares at the same setup (run r33); the merge is kept.
 
 Open:
 
-- The speed grade's power and static IR drop at 1.2 GHz are not judged: the
-  locked testbench's one clock option runs `clk_ahb` at 2.5 times `clk_core`,
-  so no run gives 0.833 and 2.5 ns, and the sign-off's power check asks for
-  both (`signoff/pending`, run r24). At the 1.0 GHz workload the same layout
-  draws 131.3 mW and drops 0.28%, about 157 mW and 0.34% at 1.2 GHz
-  (estimates). Its simulations run at the base's clocks, so the crossings are
-  simulated at the base's clock ratio only.
-- The speed grade has 7,540 hold buffers against the base's 6,019. The extra
-  ones sit on paths between registers behind two different clock gates, whose
-  clocks arrive further apart at the fast corner than in the base (run r29,
-  `make link-report`); its flops' thresholds, setup repair's clock moves and
-  the clock gates' cells are not the cause (runs r25, r26, r30: the base's
-  gate cells gave 8,745). No run that reduces them was found. Its
-  hold margin at FF is 7.9 ps, and the MTBF of its synchronizers at 1.2 GHz
-  is not computed.
-
+- The speed grade has 8,572 hold buffers against the base's 6,976 (both with
+  spares). The trunk merge of run r33 removed part of the growth, and the
+  rest is not explained. Its hold margin at FF is small (see the table), and
+  the MTBF of its synchronizers at 1.2 GHz is not computed. Its simulations
+  run at the base's clocks except the power workload.
+- ECO c removes the old wiring of each changed net, so besides V1 to M3 it
+  changes M4 to M6 and their vias on a few nets; keeping the old wiring and
+  routing only the new branches was not done (review row SP14). It is signed
+  off on the base alone. The slice has no identification register, so
+  software must learn from the chip's stepping identification whether a part
+  carries it (SP17). The key channels' spare reach is a straight distance
+  through the macros; a wire around them is about 185 um (SP7).
+- The direct proof of ECO c's final netlist against its patched RTL is
+  undecided with the project's equivalence job, which does not pair the trap
+  flop's hold mux with the RTL's gated register; the chain through the
+  recipe netlist and the revision's synthesis stands in for it (run r34).
 - Not checked: timing of the block inside a top with its own clock tree (the
   models match the block's own timing), pin access other than straight from
   the pin's edge on its own layer (the routing trial's way in), and the SRAMs,
@@ -191,15 +213,16 @@ Open:
   kit's one set of extraction rules.
 - Hold at the fast corner has 6.5 to 8.8 ps of margin; flat timing inside a top
   can read a few picoseconds worse than the block alone.
-- The route stage's hold repair still pads input ports (1,920 of the 6,019
-  hold buffers).
+- The route stage's hold repair still pads input ports (1,920 of the base's
+  6,019 hold buffers in release 1.2).
 - The derivative's key channels route with little margin: the same placement
   with M5's global-route reserve also lowered overflowed by one track (run
-  r21). The build repeats exactly, but a change of netlist or placement must be
-  judged again at global route.
-- The derivative has 6,820 hold buffers against the base's 6,019, 2,191 of them
-  on port-input paths. No ECO revision exists on its outline or on the speed
-  grade's layout.
+  r21), and with the spare groups its first placement left one M6 track over
+  where the key macros meet until placement was made routability-driven (run
+  r32). The build repeats exactly, but a change of netlist or placement must
+  be judged again at global route.
+- No ECO revision exists on the derivative's outline or on the speed grade's
+  layout.
 
 ## Building
 
@@ -215,23 +238,37 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   abstract and the speed grade's drop-in check on its committed views, each
   with its bad-input cases (the scan link report's too), and the floorplan
   and placement, early sign-off and floorplan check of the compact derivative
-  and of the speed grade. Once the base is placed, the function checks, the
-  base's checks and the two derivatives run side by side. `.ci/run` on a
-  fresh clone of 5537f07 with an empty HOME took 587 s (at most 9.7 GB of
-  memory in use); in the serial order of earlier commits it took 1,255 s on
-  f09d63c and 1,130 s on dd75cbd with the speed grade's sign-off beside it. The credit monitor reads four signals inside the design through a probe
+  and of the speed grade, the spare check's and ECO c recipe's bad cases, all
+  on layouts with their spare groups. Once the base is placed, the function
+  checks, the base's checks and the two derivatives run side by side.
+  `.ci/run` on a fresh clone of 1846ec4 with an empty HOME took 614 s; on
+  5537f07, before the spares, 587 s (at most 9.7 GB of memory in use). The credit monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
-- `make signoff` builds the base, both ECO revisions, the compact derivative
-  and the speed grade to GDS with their hand-off views, two steps at a time,
-  then runs the whole sign-off on two levels at a time (`SIGNOFF_JOBS`, with
-  `SIGNOFF_CORES` cores each), and then the own checks of each level
-  (`make signoff-eru`, `signoff-eru_eco_a`, `signoff-eru_eco_b`,
-  `signoff-eru_compact`, `signoff-eru_fast` for one level).
+- `make signoff` builds the base, the three ECO revisions, the compact
+  derivative and the speed grade to GDS with their hand-off views, two steps
+  at a time, then runs the whole sign-off on two levels at a time
+  (`SIGNOFF_JOBS`, with `SIGNOFF_CORES` cores each), and then the own checks
+  of each level (`make signoff-eru`, `signoff-eru_eco_a`, `signoff-eru_eco_b`,
+  `signoff-eru_eco_c`, `signoff-eru_compact`, `signoff-eru_fast` for one
+  level).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
   revision's equivalence, and every level's model comparison and routing
   trial.
 - `make check-alternating` runs the alternating 72/64-byte case.
+- `make check-spares` holds the base's final layout to the spare plan (count
+  of each kind, reach, tied inputs, open outputs, flops on free clock leaves
+  and chains), `make check-spares-compact` and `make check-spares-fast` the
+  derivatives', and `make check-spares-test` shows it rejecting twelve
+  damaged cases.
+- `make eco_c` makes the metal-only ECO c on the routed base: the recipe
+  `eco/eco_c/spares.tsv` on spare cells (`flow/eco_c.tcl`), the changed nets
+  routed alone with every other wire held and spliced back
+  (`flow/eco_route.tcl`). `make check-eco_c` runs its own checks (no cell
+  added, removed, moved or resized, the spare check with the used spares,
+  scan shift, four-state reset, floorplan), `make equivalence-eco_c` its
+  proofs, and `make eco-c-recipe-test` shows the recipe's reader rejecting a
+  net the base lacks and a load on another net.
 - `make check-models` compares each revision's timing models with its flat
   timing, port by port, and `make check-models-test` shows it rejecting the
   slow model in place of the fast one.
