@@ -328,3 +328,35 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 
      - 
+   * - r32
+     - 43d43bf and ce16864 (``r32_spares.rst``)
+     - base, compact derivative and speed grade laid out again with spare
+       groups to the final stage, flow's reports; the compact derivative's
+       first layout overflowed one M6 track, then placed routability-driven
+     - +60.4, +115.3, +21.0 (flow)
+     - 0
+     - +6.2, +8.0, +7.5 (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - r33
+     - ce16864 (``r33_fast_trunk.rst``)
+     - speed grade with twin trunk buffers merged after the tree: hold
+       buffers 7,135 against 7,540 without spares, 8,572 against 8,800 with
+     - +21.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - r34
+     - fdf066f and e26e0ef (``r34_eco_c.rst``)
+     - ECO c on the routed base: 15 spares, 36 nets routed alone, no cell
+       added, removed, moved or resized; proofs, frozen and equivalence
+       checks of the sign-off by themselves
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
