@@ -154,6 +154,17 @@ check-spares-test:
 	  fi; \
 	  echo "$$case: rejected ($$expect)"; \
 	done
+	@for case in $(wildcard tests/cases/spares_used_*.rpt); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_SETTINGS) --used $$case tests/cases/spares_good.def \
+	      tests/cases/spares_good.v > $(SPARES_CASE_LOG) 2>&1; then \
+	    echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep "^FAIL " $(SPARES_CASE_LOG) | grep -qF "$$expect"; then \
+	    cat $(SPARES_CASE_LOG); echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
 
 # HOLD BUFFERS
 # Counts the buffers that hold repair left in the final netlist, by the paths they pad.
