@@ -165,20 +165,36 @@ build/%/equiv/final/proved: build/%/flow/6_final.def build/%/synth/eru.synth.v b
 	  $(PYTHON) tools/equiv_netlist.py strip build/$*/flow/6_final.v $(@D)/in/net.v --top $(EQUIV_TOP) \
 	    --port scan_out $(EQUIV_PHYSICAL_CELLS),0,proved,$(call equiv_revision_rtl,build/$*/src/design.json),build/$*/synth/stages)
 
-equivalence-%: build/%/equiv/final/proved
-	@echo "$* final netlist: $$(cat $<)"
+equivalence-%: build/%/equiv/final/proved build/%/equiv/eco/proved build/%/equiv/eco_fault/refuted
+	@echo "$* final netlist against its RTL: $$(cat $<)"
+	@echo "$* cone copy netlist against its synthesis: $$(cat build/$*/equiv/eco/proved)"
+	@echo "$* cone copy with one inverted gate: $$(cat build/$*/equiv/eco_fault/refuted)"
 
-# METAL-ONLY REVISION
-# Sign-off proves the final netlist equal to the base's synthesized netlist
-# with the recipe's gates. That netlist is proved here equal to the revision's
-# own synthesis, register by register with clock gates taken as enables, since
-# the trap flop sits on a free clock leaf behind a hold mux, and the revision's
-# synthesis equal to its patched RTL.
-build/eco_c/equiv/eco/proved: build/eco_c/synth/eru.eco.v build/eco_c/synth/eru.synth.v $(EQUIV_FILES)
+# ECO NETLISTS
+# Sign-off proves a revision's final netlist equal to the base's synthesized
+# netlist with the revision's change applied (the cone copy, or the metal-only
+# recipe's gates). That netlist is proved here equal to the revision's own
+# synthesis, register by register with clock gates taken as enables, since an
+# added flop may sit on a free clock leaf behind a hold mux, and the revision's
+# synthesis (or final netlist) equal to its patched RTL.
+.PRECIOUS: build/%/equiv/eco/proved build/%/equiv/eco_fault/refuted
+
+# $(call equiv_eco_run,FOLDER,EXPECTED_EXIT,STAMP)
+define equiv_eco_run
+	@cd $$(readlink -f $(1)) || exit 1; \
+	start=$$(date +%s); \
+	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
+	verdict=$$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //'); \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
+	if [ $$status -ne $(2) ]; then tail -5 run.log; echo "$(1): expected exit $(2)"; exit 1; fi; \
+	echo "$$verdict" > $(3)
+endef
+
+build/%/equiv/eco/proved: build/%/synth/eru.eco.v build/%/synth/eru.synth.v $(EQUIV_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	cp build/eco_c/synth/eru.synth.v $(@D)/in/revision.v
-	cp build/eco_c/synth/eru.eco.v $(@D)/in/eco.v
+	cp build/$*/synth/eru.synth.v $(@D)/in/revision.v
+	cp build/$*/synth/eru.eco.v $(@D)/in/eco.v
 	{ echo "input_paths: [in/revision.v, in/eco.v]"; \
 	  echo "verilog_design1_top: $(EQUIV_TOP)"; \
 	  echo "verilog_design2_top: $(EQUIV_TOP)"; \
@@ -192,13 +208,21 @@ build/eco_c/equiv/eco/proved: build/eco_c/synth/eru.eco.v build/eco_c/synth/eru.
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(@D)/job.yaml
-	@cd $$(readlink -f $(@D)) || exit 1; \
-	start=$$(date +%s); \
-	timeout $(EQUIV_TIMEOUT_S) $(EQUIV) job.yaml > run.log 2>&1; status=$$?; \
-	verdict=$$(grep -m 1 'Verdict:' run.log | sed 's/.*Verdict: //'); \
-	echo "$(@D): exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
-	if [ $$status -ne 0 ]; then tail -5 run.log; echo "$(@D): expected exit 0"; exit 1; fi; \
-	echo "$$verdict" > proved
+	$(call equiv_eco_run,$(@D),0,proved)
+
+# The same proof of a cone copy with an inverted gate in front of one changed
+# register must find a difference.
+EQUIV_ECO_FAULT_eco_a := u_header.g_h1[3].part[61]
+EQUIV_ECO_FAULT_eco_b := u_parser.length_waiting
+build/%/equiv/eco_fault/refuted: build/%/synth/eru.eco.v build/%/synth/eru.synth.v $(EQUIV_FILES) \
+  | build/%/equiv/eco/proved
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(PYTHON) tools/equiv_netlist.py invert build/$*/synth/eru.eco.v $(@D)/in/eco.v --top $(EQUIV_TOP) \
+	  --prefix '$(EQUIV_ECO_FAULT_$*)'
+	cp build/$*/synth/eru.synth.v $(@D)/in/revision.v
+	cp build/$*/equiv/eco/job.yaml $(@D)/job.yaml
+	$(call equiv_eco_run,$(@D),1,refuted)
 
 build/eco_c/equiv/synth/proved: build/eco_c/synth/eru.synth.v build/eco_c/src/design.json $(EQUIV_FILES)
 	$(call equiv_run,$(@D),,cp build/eco_c/synth/eru.synth.v $(@D)/in/net.v,0,proved,$(call equiv_revision_rtl,build/eco_c/src/design.json),build/eco_c/synth/stages)
