@@ -16,7 +16,7 @@ eco_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 # Every step of a revision is kept, though make reaches it by a chain of patterns.
 .PRECIOUS: build/%/src/design.json build/%/synth/eru.synth.v build/%/synth/changed.txt build/%/flow/6_final.def \
   build/%/flow/6_final.gds build/%/flow/6_final.png build/%/flow/reports/eco_count.rpt \
-  build/%/equiv/final/proved
+  build/%/equiv/final/proved build/%/synth/eru.eco.v
 
 .PHONY: $(ECO_REVISIONS) $(addprefix check-,$(ECO_REVISIONS)) eco-count-test
 
@@ -77,7 +77,17 @@ build/%/flow/6_final.png: build/%/flow/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen ERU_DEF=$< ERU_IMAGE=$@ $(OPENROAD) -exit -no_init flow/image.tcl \
 	  > $(@D)/6_final_image.log 2>&1
 
-$(ECO_REVISIONS): %: build/%/flow/6_final.gds build/%/flow/6_final.png
+# The revision's netlist for sign-off: the base's synthesized netlist with the
+# same cone copy as the stage's, so that the key hash keeps the base's
+# structure on both sides of the sign-off's proof.
+build/%/synth/eru.eco.v: build/%/synth/eru.synth.v build/%/synth/changed.txt $(SYNTH_DIR)/eru.synth.v \
+  scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py $(SYNTH_DIR)/eru.synth.v $< --points build/$*/synth/changed.txt \
+	  --prefix $* --max-cells $(ECO_BUDGET) --netlist $@ > $(@D)/eco_netlist.log \
+	  || { cat $(@D)/eco_netlist.log; exit 1; }
+	@tail -1 $(@D)/eco_netlist.log
+
+$(ECO_REVISIONS): %: build/%/flow/6_final.gds build/%/flow/6_final.png build/%/synth/eru.eco.v
 
 # OWN CHECKS ON A REVISION
 # Instances added and moved against the budget, scan shift through every chain,

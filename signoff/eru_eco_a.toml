@@ -5,7 +5,11 @@ design = "build/eco_a/src/design.json"
 layout = "build/eco_a/flow"
 
 [files]
-synth = "build/eco_a/synth/eru.synth.v"
+# The base's synthesized netlist with the stage's cone copy: the resynthesized
+# patched RTL restructures the key hash, whose registers the proof against
+# the routed base's netlist then leaves undecided. That netlist is proved
+# equal to the revision's synthesis by make equivalence-eco_a.
+synth = "build/eco_a/synth/eru.eco.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
