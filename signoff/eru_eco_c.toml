@@ -64,11 +64,6 @@ scheme = "qualified"
 from = ["u_ahb.cmd_op_xing", "u_ahb.cmd_raw_xing", "u_ahb.cmd_way_xing", "u_ahb.cmd_index_xing", "u_ahb.cmd_wdata_xing", "u_ahb.cmd_wcheck_xing", "u_table.rdata_xing", "u_table.rcheck_xing"]
 reason = "command fields and read data held stable from before their toggle flips until it is acknowledged"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_parser.length_toggle_xing"]
-reason = "length-mismatch toggle into the clk_ahb side, each level held for eight core cycles"
-
 [power]
 mode = "func"
 
