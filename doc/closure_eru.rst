@@ -155,3 +155,18 @@ What failed or went unchecked
   timed.
 - The route stage's hold repair still pads input ports: 1,920 of the 6,019 hold
   buffers sit on port-input paths.
+
+Spare cells (release 1.3, not yet made)
+---------------------------------------
+
+Commit 43d43bf adds 79 spare groups (1,027 cells, 117.5 um2) after the first
+placement, and the base was laid out again with them (run r32). Release run
+r35 built it from an empty build folder on commit e6198b8 and gave SIGNOFF
+PASS (29 passed; frozen, antenna, levels, faults and record not applicable).
+The worst setup at SS is +54.9 ps on the ingress group (+116.9 ps in release
+1.2), hold at FF +7.0 ps, port skew 21.3 ps, static IR drop 0.42%, power
+131.1 mW at the workload, and the hold buffers 6,976 (108 on the spare flops'
+scan links). The spare check, scan shift, four-state reset, floorplan and
+hold-buffer count passed on the same layout in the working folder; run r35
+was stopped before its own checks. Verdict lines and worst paths are in
+``runs/r35/eru_verdicts.txt`` and ``runs/r35/eru_worst_paths.txt``.

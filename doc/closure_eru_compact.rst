@@ -171,3 +171,15 @@ What failed or went unchecked
   been timed.
 - The band's channel count is a report, not a check: global routing without
   overflow is the pass line.
+
+Spare cells (release 1.3, not yet made)
+---------------------------------------
+
+Commit 43d43bf adds 63 spare groups in the datapath (819 cells, 93.7 um2) and
+none in the channels. With them the first global route left one M6 track over
+where the key macros meet, in both global routes, and routability-driven
+placement after the scan chains cleared it (run r32). The flow's final report
+gives +115.3 ps of setup at SS and +8.0 ps of hold at FF, 6,924 hold buffers,
+no overflow and no router violation, and the spare, floorplan (54.69%) and
+hold-buffer checks passed. Release run r35 built this layout and its views but
+was stopped before the derivative's sign-off, so it is not signed off yet.

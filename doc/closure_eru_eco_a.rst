@@ -144,3 +144,17 @@ What failed or went unchecked
   which shows that they see the change.
 - As for the base, timing through the SRAMs rests on their typical-only views,
   and the SRAMs have no layout in the GDS.
+
+Spare cells (release 1.3, not yet made)
+---------------------------------------
+
+The ECO stage ran again on the base with spare groups (run r32), with the same
+57 gates and no spare cell touched. In release run r35 on commit e6198b8 every
+check passed but the sign-off's equivalence, which left 101 key-hash
+registers undecided against the resynthesized patched RTL, whose hash
+synthesis had built otherwise (``runs/r35_release.rst``). Since commit 101b6ef
+the revision's sign-off netlist is the base's synthesized netlist with the
+stage's cone copy, proved equal to the revision's synthesis by
+``make equivalence-eco_a``; the check then passed in a scratch copy in 91 s.
+The revision is not signed off until a release run passes on that commit or
+a later one.

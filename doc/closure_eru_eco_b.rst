@@ -155,3 +155,15 @@ What failed or went unchecked
   builds no new tree.
 - As for the base, timing through the SRAMs rests on their typical-only views,
   and the SRAMs have no layout in the GDS.
+
+Spare cells (release 1.3, not yet made)
+---------------------------------------
+
+The ECO stage ran again on the base with spare groups (run r32). Release run
+r35 on commit e6198b8 gave SIGNOFF PASS (30 passed): 310 cells added and 8
+removed, none resized or moved, worst setup at SS +51.0 ps, hold at FF
++5.6 ps. Its sign-off's equivalence passed against the resynthesized patched
+RTL in 820 s, close to where ECO a's ran out; since commit 101b6ef it compares
+with the base's synthesized netlist plus the stage's cone copy, as ECO a's
+does, which passed in a scratch copy in 94 s. The own checks were not run in
+r35.

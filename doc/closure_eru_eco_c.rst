@@ -85,5 +85,18 @@ alternating 72/64-byte traffic, the trap bit set and cleared between frames, a
 single-bit error on it, and a core reset with ``out_ready`` low; on the
 unpatched RTL seven of its twelve runs fail.
 
-The layout's timing and every other check are judged by the revision's
-sign-off in the release run.
+Sign-off
+--------
+
+Release run r35 on commit e6198b8 judged the revision: 29 checks passed and
+crossings failed, because the configuration, written from ECO b's, still
+listed ECO b's length toggle among its crossings. Commit 7bfa3f5 removes that
+entry, and the crossings check then passed on the same layout. The frozen
+check kept ports, pins, pin order, outline, base layers, the clock tree and
+V6 to V9 with M7 to M9 (13 of 13 items), and counted 0 cells added, removed,
+resized or moved and 36 nets rerouted. Worst setup at SS is +54.1 ps and hold
+at FF +7.0 ps, the base's. The equivalence with the recipe netlist, the
+comparison with the patched RTL, gate-level simulation, coverage (97.5% of
+lines, 99.3% of branches) and mutants (96.7%, 95.0% in control) passed. The
+revision is not signed off until a release run passes on that commit or a
+later one (``runs/r35_release.rst``).

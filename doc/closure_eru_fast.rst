@@ -182,3 +182,17 @@ What failed or went unchecked
 - The testbench runs at the base's clocks (1.0 and 2.5 ns) in every
   simulation of the speed grade, since it cannot run at 0.833 and 2.5 ns, so
   the crossings are simulated at the base's clock ratio only.
+
+Spare cells and power at 1.2 GHz (release 1.3, not yet made)
+-------------------------------------------------------------
+
+The testbench's option for the fabric clock alone gives the power workload
+``clk_core`` at 0.833 ns with ``clk_ahb`` at 2.5 ns. On run r24's layout the
+power check measured 148.93 mW and the static drop 0.30% and 0.34% per rail,
+so both pending rows went (run r31). Commit 43d43bf adds 79 spare groups, and
+the twin trunk buffers near the root are merged after the tree (run r33). The
+flow's final report gives +21.0 ps of setup at SS and +7.5 ps of hold at FF,
+8,572 hold buffers (8,800 without the merge), SLVT 4.4% of the placed cells,
+and the spare and floorplan checks passed. Release run r35 built this layout
+and its views but was stopped before its sign-off, so its power and every
+other check on the new layout are still to be judged.

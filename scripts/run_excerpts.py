@@ -15,6 +15,7 @@ unparsed stops it with an error.
 """
 import argparse
 import os
+import re
 import sys
 
 MODES = ["func", "shift"]
@@ -36,6 +37,9 @@ def verdicts(log):
         lines.pop(0)
     if not lines or not lines[0].startswith("signoff "):
         raise ExcerptError(f"{log}: no sign-off banner")
+    # A failed level's log ends with make's own error line after the verdict.
+    while lines and re.match(r"make(\[\d+\])?: \*\*\* ", lines[-1]):
+        lines.pop()
     if not lines[-1].startswith("SIGNOFF "):
         raise ExcerptError(f"{log}: the last line is no verdict")
     return lines
