@@ -20,6 +20,37 @@ and port budgets, and each has its own cell name in its hand-off views.
 
 *Final layouts of the base, the compact derivative and the speed grade with their spare groups (commit 43d43bf and later, as built in run r35): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places. ECO c's 36 changed nets do not show at this scale.*
 
+## Release 1.3 (not yet made)
+
+Release 1.3 adds spare cell groups to every level and the metal-only
+revision `eru_eco_c`, and judges the speed grade's power at 1.2 GHz
+(`doc/plan.rst`, section on spare cells and ECO c; review rows SP1 to SP18).
+One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
+commit e6198b8 (run r35, `runs/r35_release.rst`) gave SIGNOFF PASS for the
+base and ECO b, and SIGNOFF FAIL for ECO a (its equivalence left 101 key-hash
+registers undecided against the resynthesized RTL) and ECO c (a crossing
+entry copied from ECO b's configuration). Both are fixed in commits 101b6ef and
+7bfa3f5 and the fixed checks pass on the same layouts in scratch runs, but no
+release run has passed on them yet. The compact derivative's and the speed
+grade's sign-offs and every level's own checks were not reached in that run.
+Until a release run passes, release 1.2 below is the signed-off release, and
+the figures of the table after it are release 1.2's unless a row names run
+r31 to r35.
+
+| target | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_eco_c` | `eru_compact` | `eru_fast` |
+|---|---|---|---|---|---|---|
+| sign-off verdict, run r35 (commit e6198b8) | SIGNOFF PASS | SIGNOFF FAIL (equiv; fixed in 101b6ef) | SIGNOFF PASS | SIGNOFF FAIL (crossings; fixed in 7bfa3f5) | not judged | not judged |
+| setup, `func`, SS / TT / FF | +54.9 / +203.7 / +256.7 ps | +55.1 / +203.6 / +256.2 ps | +51.0 / +203.7 / +255.6 ps | +54.1 / +203.8 / +256.9 ps | +115.3 ps at SS (flow, run r32) | +21.0 ps at SS, 0.833 ns (flow, run r32) |
+| hold, `func`, SS / TT / FF | +28.1 / +17.4 / +7.0 ps | +28.2 / +17.4 / +7.0 ps | +27.8 / +17.4 / +5.6 ps | +28.1 / +17.4 / +7.0 ps | +8.0 ps at FF (flow) | +7.5 ps at FF (flow) |
+| hold buffers (own count) | 6,976 | | | 6,976 (none added) | 6,924 | 8,572 |
+| static IR drop, power at the workload | 0.42%, 131.1 mW | 0.42%, 131.1 mW | 0.42%, 131.2 mW | 0.42%, 131.1 mW | | 0.30% / 0.34%, 148.93 mW at 1.2 GHz on run r24's layout (run r31) |
+| spare groups, cells, area | 79, 1,027, 117.5 um2 | the base's | the base's | the base's, 15 used | 63, 819, 93.7 um2 | 79, 1,027, 117.5 um2 |
+| spare reach (own check) | datapath 26.4 um; key channels 127.3 / 77.7 um through the macros | | | | datapath 24.2 um; channels about 190 um | datapath 26.4 um |
+| cells added, removed, resized, moved (frozen check) | | 57, 16, 0, 0 | 310, 8, 0, 0 | 0, 0, 0, 0 | | |
+| masks changed | | | | V1, M2, V2, M3 (new wiring, M1 pads under its vias); V3 to M6 on the removed wiring of a few nets; V6 and above kept | | |
+| starting utilization; placed cells without spares | 46.41%; 71,476 | | | | 54.69%; 71,007 | 46.41%; 73,336 |
+| global-route overflow, router violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 (changed nets alone) | 0, 0 (routability-driven placement) | 0, 0 |
+
 ## Release 1.2
 
 Release 1.2 is commit 1fdac23. It adds the speed grade `eru_fast`: the base's
@@ -190,6 +221,10 @@ Closed:
 
 Open:
 
+- Release 1.3: no release run has passed yet. Run r35 on e6198b8 signed off
+  the base and ECO b with spares; ECO a's and ECO c's failed checks are fixed
+  since (101b6ef, 7bfa3f5) but not judged in a whole run, and the compact
+  derivative and the speed grade with spares have not been through sign-off.
 - The speed grade has 8,572 hold buffers against the base's 6,976 (both with
   spares). The trunk merge of run r33 removed part of the growth, and the
   rest is not explained. Its hold margin at FF is small (see the table), and
