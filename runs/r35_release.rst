@@ -15,12 +15,16 @@ complete list; in this run the first one was.
   04:50. Every routed DEF equals the one built in the working folder on the
   same scripts, and every committed abstract equals the one the run built.
 - Sign-offs, two at a time: the base and ECO a from 04:50 (ended 05:43 and
-  05:40), then ECO b and ECO c from about 05:45 (both ended 06:55).
+  05:40), then ECO b and ECO c from about 05:45 (both ended 06:55), then the
+  compact derivative and the speed grade from 06:55 (the compact derivative's
+  ended 07:47), with a dry run of CI on 7bfa3f5 beside them from 06:57
+  (passed, 981 s).
 
-The run is not a release: ECO a and ECO c failed one check each. The compact
-derivative's and the speed grade's sign-offs had started at 06:55 when this
-record was written; the session's end stops them, and the own checks that
-the run would have made after them.
+The run is not a release: ECO a and ECO c failed one check each. The
+session's end stops it before the own checks that it would have made after
+the sign-offs; the spare checks, scan shift of the base and both
+derivatives, ECO c's own checks, proofs, models and routing trial ran in the
+working folder on the same layouts and passed.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +43,16 @@ the run would have made after them.
    * - ``eru_eco_c``
      - SIGNOFF FAIL: 29 passed; failed: crossings; not applicable: antenna,
        levels, faults, record
-   * - ``eru_compact``, ``eru_fast``
-     - not judged in this run
+   * - ``eru_compact``
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, levels,
+       faults, record; setup at SS / TT / FF +117.0 / +214.1 / +262.6 ps,
+       hold +32.2 / +19.3 / +7.9 ps, port skew 17.5 ps, IR drop 0.30%,
+       130.5 mW
+   * - ``eru_fast``
+     - not finished: 26 checks passed, power (about 149.6 mW at
+       ``clk_core`` 0.833 ns and ``clk_ahb`` 2.5 ns, summed from the check's
+       instance table with the SRAMs' fixed 40 mW) and IR drop (0.39%) among
+       them; routing and goals were still running at 07:56
 
 What failed
 -----------

@@ -27,23 +27,25 @@ revision `eru_eco_c`, and judges the speed grade's power at 1.2 GHz
 (`doc/plan.rst`, section on spare cells and ECO c; review rows SP1 to SP18).
 One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
 commit e6198b8 (run r35, `runs/r35_release.rst`) gave SIGNOFF PASS for the
-base and ECO b, and SIGNOFF FAIL for ECO a (its equivalence left 101 key-hash
-registers undecided against the resynthesized RTL) and ECO c (a crossing
-entry copied from ECO b's configuration). Both are fixed in commits 101b6ef and
+base and ECO b, the compact derivative, SIGNOFF FAIL for ECO a (its equivalence left 101
+key-hash registers undecided against the resynthesized RTL) and ECO c (a
+crossing entry copied from ECO b's configuration), and for the speed grade 26 checks passed, its power and IR drop at 1.2 GHz among them, with routing and goals still running when the session stopped. Both are fixed in commits 101b6ef and
 7bfa3f5 and the fixed checks pass on the same layouts in scratch runs, but no
-release run has passed on them yet. The compact derivative's and the speed
-grade's sign-offs and every level's own checks were not reached in that run.
+release run has passed on them yet. The run was stopped by the
+session's end before its own checks; the spare checks, scan shift and ECO
+c's own checks, proofs, models and routing trial passed in the working folder
+on the same layouts.
 Until a release run passes, release 1.2 below is the signed-off release, and
 the figures of the table after it are release 1.2's unless a row names run
 r31 to r35.
 
 | target | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_eco_c` | `eru_compact` | `eru_fast` |
 |---|---|---|---|---|---|---|
-| sign-off verdict, run r35 (commit e6198b8) | SIGNOFF PASS | SIGNOFF FAIL (equiv; fixed in 101b6ef) | SIGNOFF PASS | SIGNOFF FAIL (crossings; fixed in 7bfa3f5) | not judged | not judged |
-| setup, `func`, SS / TT / FF | +54.9 / +203.7 / +256.7 ps | +55.1 / +203.6 / +256.2 ps | +51.0 / +203.7 / +255.6 ps | +54.1 / +203.8 / +256.9 ps | +115.3 ps at SS (flow, run r32) | +21.0 ps at SS, 0.833 ns (flow, run r32) |
-| hold, `func`, SS / TT / FF | +28.1 / +17.4 / +7.0 ps | +28.2 / +17.4 / +7.0 ps | +27.8 / +17.4 / +5.6 ps | +28.1 / +17.4 / +7.0 ps | +8.0 ps at FF (flow) | +7.5 ps at FF (flow) |
+| sign-off verdict, run r35 (commit e6198b8) | SIGNOFF PASS | SIGNOFF FAIL (equiv; fixed in 101b6ef) | SIGNOFF PASS | SIGNOFF FAIL (crossings; fixed in 7bfa3f5) | SIGNOFF PASS | 26 checks passed, power and IR drop at 1.2 GHz among them (about 149.6 mW, 0.39%); routing and goals unfinished at the stop |
+| setup, `func`, SS / TT / FF | +54.9 / +203.7 / +256.7 ps | +55.1 / +203.6 / +256.2 ps | +51.0 / +203.7 / +255.6 ps | +54.1 / +203.8 / +256.9 ps | +117.0 / +214.1 / +262.6 ps | +21.0 ps at SS, 0.833 ns (flow, run r32) |
+| hold, `func`, SS / TT / FF | +28.1 / +17.4 / +7.0 ps | +28.2 / +17.4 / +7.0 ps | +27.8 / +17.4 / +5.6 ps | +28.1 / +17.4 / +7.0 ps | +32.2 / +19.3 / +7.9 ps | +7.5 ps at FF (flow) |
 | hold buffers (own count) | 6,976 | | | 6,976 (none added) | 6,924 | 8,572 |
-| static IR drop, power at the workload | 0.42%, 131.1 mW | 0.42%, 131.1 mW | 0.42%, 131.2 mW | 0.42%, 131.1 mW | | 0.30% / 0.34%, 148.93 mW at 1.2 GHz on run r24's layout (run r31) |
+| static IR drop, power at the workload | 0.42%, 131.1 mW | 0.42%, 131.1 mW | 0.42%, 131.2 mW | 0.42%, 131.1 mW | 0.30%, 130.5 mW | 0.30% / 0.34%, 148.93 mW at 1.2 GHz on run r24's layout (run r31) |
 | spare groups, cells, area | 79, 1,027, 117.5 um2 | the base's | the base's | the base's, 15 used | 63, 819, 93.7 um2 | 79, 1,027, 117.5 um2 |
 | spare reach (own check) | datapath 26.4 um; key channels 127.3 / 77.7 um through the macros | | | | datapath 24.2 um; channels about 190 um | datapath 26.4 um |
 | cells added, removed, resized, moved (frozen check) | | 57, 16, 0, 0 | 310, 8, 0, 0 | 0, 0, 0, 0 | | |
