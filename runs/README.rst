@@ -360,3 +360,15 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 
      - 0 (router)
      - 
+   * - r35
+     - e6198b8, release 1.3 attempted (``r35_release.rst``)
+     - empty build to GDS and views of six levels, make signoff: PASS for the
+       base, ECO b and the compact derivative, FAIL for ECO a (equiv) and
+       ECO c (crossings), both fixed since; the speed grade's sign-off and
+       the own checks cut off by the session's end
+     - +54.9 (base), +55.1, +51.0, +54.1 (ECO a, b, c), +117.0 (compact)
+     - 0
+     - +7.0, +7.0, +5.6, +7.0, +7.9
+     - 0
+     - 0
+     - 12,436 (base)
