@@ -372,3 +372,14 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0
      - 12,436 (base)
+   * - r36
+     - 8429e7a, release 1.3 (``r36_release.rst``)
+     - empty build to GDS and views of six levels, make signoff in 3 h 46 min:
+       SIGNOFF PASS for all six levels, every own check passing
+     - +54.9 (base), +55.1, +51.0, +54.1 (ECO a, b, c), +117.0 (compact),
+       +21.5 (speed grade at 0.833 ns)
+     - 0
+     - +7.0, +7.0, +5.6, +7.0, +7.9, +6.9
+     - 0
+     - 0
+     - 12,436 (base)
