@@ -18,40 +18,40 @@ and port budgets, and each has its own cell name in its hand-off views.
 
 <img src="runs/layout.png" width="200" alt="base: datapath north, SRAM band south"> <img src="runs/layout_eru_compact.png" width="194" alt="compact derivative on a shorter die"> <img src="runs/layout_eru_fast.png" width="200" alt="speed grade in the base's outline">
 
-*Final layouts of the base, the compact derivative and the speed grade with their spare groups (commit 43d43bf and later, as built in run r35): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places. ECO c's 36 changed nets do not show at this scale.*
+*Final layouts of the base, the compact derivative and the speed grade with their spare groups (release 1.3, commit 8429e7a, as built in runs r35 and r36): the 512-bit datapath in the north, the twelve SRAMs in the south band, the process monitor's keep-out in the northeast corner. The derivative has the same arrangement on a shorter die with narrower context channels. The speed grade's differs from the base's only in its cells' sizes, thresholds and places. ECO c's 36 changed nets do not show at this scale.*
 
-## Release 1.3 (not yet made)
+## Release 1.3
 
-Release 1.3 adds spare cell groups to every level and the metal-only
-revision `eru_eco_c`, and judges the speed grade's power at 1.2 GHz
-(`doc/plan.rst`, section on spare cells and ECO c; review rows SP1 to SP18).
-One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
-commit e6198b8 (run r35, `runs/r35_release.rst`) gave SIGNOFF PASS for the
-base and ECO b, the compact derivative, SIGNOFF FAIL for ECO a (its equivalence left 101
-key-hash registers undecided against the resynthesized RTL) and ECO c (a
-crossing entry copied from ECO b's configuration), and for the speed grade 26 checks passed, its power and IR drop at 1.2 GHz among them, with routing and goals still running when the session stopped. Both are fixed in commits 101b6ef and
-7bfa3f5 and the fixed checks pass on the same layouts in scratch runs, but no
-release run has passed on them yet. The run was stopped by the
-session's end before its own checks; the spare checks, scan shift and ECO
-c's own checks, proofs, models and routing trial passed in the working folder
-on the same layouts.
-Until a release run passes, release 1.2 below is the signed-off release, and
-the figures of the table after it are release 1.2's unless a row names run
-r31 to r35.
+Release 1.3 is commit 8429e7a. It adds spare cell groups to every level and
+the metal-only revision `eru_eco_c`, and judges the speed grade's power at
+1.2 GHz (`doc/plan.rst`, section on spare cells and ECO c; review rows SP1 to
+SP18 in `doc/design_review.rst`). On it, one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
+clone (run r36, `runs/r36_release.rst`), with two sign-offs side by side,
+built all six levels to GDS with their hand-off views and judged them in
+3 h 46 min without a stop: SIGNOFF PASS for `eru`, `eru_eco_a`, `eru_eco_b`,
+`eru_eco_c`, `eru_compact` and `eru_fast`, and every own check passing (spare
+checks, scan shift, four-state reset, floorplan, hold-buffer counts, ECO
+instance counts and proofs, model comparisons, routing trials, rename and
+drop-in checks). The figures under "Targets and results" are run r36's. An
+earlier attempt on e6198b8 (run r35) failed ECO a's equivalence and ECO c's
+crossing list; both were fixed (101b6ef, 7bfa3f5) before the release commit.
+Commits after 8429e7a change only documents and run records.
 
-| target | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_eco_c` | `eru_compact` | `eru_fast` |
-|---|---|---|---|---|---|---|
-| sign-off verdict, run r35 (commit e6198b8) | SIGNOFF PASS | SIGNOFF FAIL (equiv; fixed in 101b6ef) | SIGNOFF PASS | SIGNOFF FAIL (crossings; fixed in 7bfa3f5) | SIGNOFF PASS | 26 checks passed, power and IR drop at 1.2 GHz among them (about 149.6 mW, 0.39%); routing and goals unfinished at the stop |
-| setup, `func`, SS / TT / FF | +54.9 / +203.7 / +256.7 ps | +55.1 / +203.6 / +256.2 ps | +51.0 / +203.7 / +255.6 ps | +54.1 / +203.8 / +256.9 ps | +117.0 / +214.1 / +262.6 ps | +21.0 ps at SS, 0.833 ns (flow, run r32) |
-| hold, `func`, SS / TT / FF | +28.1 / +17.4 / +7.0 ps | +28.2 / +17.4 / +7.0 ps | +27.8 / +17.4 / +5.6 ps | +28.1 / +17.4 / +7.0 ps | +32.2 / +19.3 / +7.9 ps | +7.5 ps at FF (flow) |
-| hold buffers (own count) | 6,976 | | | 6,976 (none added) | 6,924 | 8,572 |
-| static IR drop, power at the workload | 0.42%, 131.1 mW | 0.42%, 131.1 mW | 0.42%, 131.2 mW | 0.42%, 131.1 mW | 0.30%, 130.5 mW | 0.30% / 0.34%, 148.93 mW at 1.2 GHz on run r24's layout (run r31) |
-| spare groups, cells, area | 79, 1,027, 117.5 um2 | the base's | the base's | the base's, 15 used | 63, 819, 93.7 um2 | 79, 1,027, 117.5 um2 |
-| spare reach (own check) | datapath 26.4 um; key channels 127.3 / 77.7 um through the macros | | | | datapath 24.2 um; channels about 190 um | datapath 26.4 um |
-| cells added, removed, resized, moved (frozen check) | | 57, 16, 0, 0 | 310, 8, 0, 0 | 0, 0, 0, 0 | | |
-| masks changed | | | | V1, M2, V2, M3 (new wiring, M1 pads under its vias); V3 to M6 on the removed wiring of a few nets; V6 and above kept | | |
-| starting utilization; placed cells without spares | 46.41%; 71,476 | | | | 54.69%; 71,007 | 46.41%; 73,336 |
-| global-route overflow, router violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 (changed nets alone) | 0, 0 (routability-driven placement) | 0, 0 |
+Each level against release 1.2 (run r28), from the sign-offs of runs r28 and
+r36 and the own hold-buffer count; placed cells are the sign-off's count,
+spares included, and global-route overflow is 0 in every level of both
+releases (flow reports; the compact derivative with routability-driven
+placement since run r32):
+
+| level | setup SS, 1.2 / 1.3 | hold FF, 1.2 / 1.3 | hold buffers, 1.2 / 1.3 | placed cells, 1.2 / 1.3 | spares (groups, cells, area) |
+|---|---|---|---|---|---|
+| `eru` | +116.9 / +54.9 ps | +6.9 / +7.0 ps | 6,019 / 6,976 | 70,560 / 72,503 | 79, 1,027, 117.5 um2 |
+| `eru_eco_a` | +115.0 / +55.1 ps | +6.9 / +7.0 ps | | 70,601 / 72,544 | the base's |
+| `eru_eco_b` | +115.4 / +51.0 ps | +6.5 / +5.6 ps | | 70,873 / 72,805 | the base's |
+| `eru_eco_c` | new / +54.1 ps | new / +7.0 ps | new / 6,976 | new / 72,503 | the base's, 15 used |
+| `eru_compact` | +107.4 / +117.0 ps | +8.8 / +7.9 ps | 6,820 / 6,924 | 71,296 / 71,826 | 63, 819, 93.7 um2 |
+| `eru_fast` (0.833 ns) | +34.1 / +21.5 ps | +7.9 / +6.9 ps | 7,540 / 8,572 | 72,336 / 74,363 | 79, 1,027, 117.5 um2 |
 
 ## Release 1.2
 
@@ -71,18 +71,18 @@ for `eru`, `eru_eco_a`, `eru_eco_b` and `eru_compact`, SIGNOFF OPEN for
 on the earlier commit c076acb built the same layouts and gave the same
 verdicts, but its three sign-offs side by side ran out of memory and were
 finished two at a time by hand; `make signoff` has run two at a time since
-commit 86e7c7e. All figures below come from run r27 and are unchanged in run
-r28, unless a row names another run. Later commits add the scan link report
+commit 86e7c7e. Release 1.2's figures are in `runs/r28_release.rst` and its
+comparison with release 1.3 above. Later commits add the scan link report
 (`make link-report`, runs r29 and r30), the run-record excerpt script and
 documents, and move the layout tool's own options out of the stage scripts
 into `tools/layout.tcl`, after which the five levels' layouts and views were
 rebuilt byte for byte as in run r28 (without a new sign-off), and run CI's
 checks side by side.
 
-The speed grade is not signed off. Its power and static IR drop at 1.2 GHz
-could not be judged, because the locked testbench cannot run `clk_core` at
-0.833 ns with `clk_ahb` at 2.5 ns, so both stand in `signoff/pending`
-(run r24). Every other check passes on it.
+In release 1.2 the speed grade was not signed off: its power and static IR
+drop at 1.2 GHz could not be judged, because the testbench could not run
+`clk_core` at 0.833 ns with `clk_ahb` at 2.5 ns (run r24). Release 1.3 judges
+both and signs it off.
 
 Release 1.1 was commit 5fd3833 (run r22), which added the compact derivative;
 release 1.0.1 was commit f2a7df0 (run r13), and release 1.0 commit dbc6373
@@ -91,50 +91,58 @@ releases.
 
 ## Targets and results
 
-Five levels are built: the base `eru`, the two ECOs on its routed database,
-`eru_eco_a` (MTU compare with inserted tags) and `eru_eco_b` (sticky
-length-mismatch flag), the compact derivative `eru_compact` and the speed
-grade `eru_fast`.
+Six levels are built: the base `eru`, the three ECOs on its routed database,
+`eru_eco_a` (MTU compare with inserted tags), `eru_eco_b` (sticky
+length-mismatch flag) and `eru_eco_c` (trap bit, in metal and via layers on
+spare cells), the compact derivative `eru_compact` and the speed grade
+`eru_fast`. Figures are release 1.3's, from run r36 on commit 8429e7a, unless
+a row names another run.
 
-| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_compact` | `eru_fast` |
-|---|---|---|---|---|---| --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (power, IR drop pending) |
-| setup, `func`, SS / TT / FF | 1.0 ns (speed grade 0.833 ns), 30 ps uncertainty, 5% OCV | +116.9 / +211.6 / +262.1 ps | +115.0 / +212.0 / +261.9 ps | +115.4 / +211.6 / +261.5 ps | +107.4 / +214.8 / +271.5 ps | +34.1 / +106.0 / +142.4 ps at 0.833 ns |
-| hold, `func`, SS / TT / FF | 8 ps uncertainty | +29.5 / +18.4 / +6.9 ps | +29.5 / +18.4 / +6.9 ps | +29.5 / +16.6 / +6.5 ps | +34.6 / +21.8 / +8.8 ps | +17.4 / +10.6 / +7.9 ps |
-| setup and hold, `shift` (10 ns), worst corner | met | +667.3 ps, +6.9 ps | +667.7 ps, +6.9 ps | +667.3 ps, +6.5 ps | +712.6 ps, +8.8 ps | +498.7 ps, +7.9 ps |
-| port skew, `clk_core` / `clk_ahb`, SS | at most 5% of the period: 50 (speed grade 41.7) / 125 ps | 18.2 / 2.0 ps | 18.2 / 2.0 ps | 18.2 / 8.5 ps | 13.6 / 1.6 ps | 9.7 / 3.9 ps |
-| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
-| clock slew at registers, typical | at most 60 ps | 26.2 ps | 26.2 ps | 38.8 ps | 25.1 ps | 25.2 ps |
-| static IR drop, VDD / VSS | within 2% per rail | 0.34% / 0.32% | 0.34% / 0.32% | 0.34% / 0.32% | 0.26% / 0.30% | not judged at 1.2 GHz; about 0.34% (estimate from 0.28% at 1.0 GHz) |
-| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base | M7; passed (own floorplan check, abstract check) | M7; passed (own floorplan check, abstract check) |
-| die area | base and speed grade: frozen outline, at most 78,552 um2; derivative: at most 66,767 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 66,758 um2 (192.564 x 346.68 um) | 78,550 um2 (the base's outline) |
-| aspect, height to width | about 2; derivative 1.8 to 2.2 | 1.989 | same base | same base | 1.800 | 1.989 |
-| cells | about 50,000 | 55,257 synthesized, 70,560 placed | 55,386 synthesized, 70,601 placed | 55,343 synthesized, 70,873 placed | 55,257 synthesized, 71,296 placed | 55,257 synthesized, 72,336 placed |
-| starting utilization, floorplan stage | base and speed grade 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | 54.69% | 46.41% |
-| SLVT cells | at most 28% | 1.5% (placed, own check) | 1.7% (final layout, own check) | 1.8% (final layout, own check) | 1.1% (placed, own check) | 3.7% (final layout, own count; 3.9% placed, own check) |
-| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 (at the base's clocks) |
-| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run (same RTL as the base) | not run (same RTL as the base) |
-| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
-| first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 | 20 |
-| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% | 97.5%, 99.3% | 97.5%, 99.3% |
-| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
-| power at the workload | | 130.5 mW (74.1 in SRAMs) | 130.5 mW | 130.6 mW | 130.3 mW (74.1 in SRAMs) | not judged at 1.2 GHz; 131.3 mW at 1.0 GHz, about 157 mW at 1.2 GHz (estimate) |
-| ECO instances added or moved | at most 500 | | 57 (16 removed, none resized) | 322 (9 removed, none resized) | |  |
-| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) | |  |
-| timing models against flat timing, every port | within 2 ps (own check) | 1.2 / 0.6 ps (slow / fast) | 1.2 / 0.6 ps | 1.3 / 0.6 ps | 1.4 / 0.6 ps | 1.3 / 0.6 ps |
-| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
-| cell name in the views | derivatives their own | `eru` | `eru` | `eru` | `eru_compact` (rename check passed) | `eru_fast` (rename check passed) |
-| drop-in for the base: abstract size, pin shapes, pin order (own check) | equal to the base's | | | | | equal (`make check-dropin-fast`) |
-| hold buffers (own count) | | 6,019 (8.5% of the cells) | | | 6,820 | 7,540 (10.4%) |
+| target | specification | `eru` | `eru_eco_a` | `eru_eco_b` | `eru_eco_c` | `eru_compact` | `eru_fast` |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup, `func`, SS / TT / FF | 1.0 ns (speed grade 0.833 ns), 30 ps uncertainty, 5% OCV | +54.9 / +203.7 / +256.7 ps | +55.1 / +203.6 / +256.2 ps | +51.0 / +203.7 / +255.6 ps | +54.1 / +203.8 / +256.9 ps | +117.0 / +214.1 / +262.6 ps | +21.5 / +95.7 / +136.4 ps at 0.833 ns |
+| hold, `func`, SS / TT / FF | 8 ps uncertainty | +28.1 / +17.4 / +7.0 ps | +28.2 / +17.4 / +7.0 ps | +27.8 / +17.4 / +5.6 ps | +28.1 / +17.4 / +7.0 ps | +32.2 / +19.3 / +7.9 ps | +26.5 / +16.1 / +6.9 ps |
+| setup and hold, `shift` (10 ns), worst corner | met | +664.7 ps, +7.0 ps | +664.7 ps, +7.0 ps | +664.7 ps, +5.6 ps | +664.7 ps, +7.0 ps | +624.1 ps, +7.9 ps | +512.2 ps, +6.9 ps |
+| port skew, `clk_core` / `clk_ahb`, SS | at most 5% of the period: 50 (speed grade 41.7) / 125 ps | 21.3 / 2.0 ps | 21.3 / 2.0 ps | 21.4 / 2.8 ps | 21.3 / 2.0 ps | 17.5 / 2.0 ps | 21.9 / 5.2 ps |
+| port budgets (ingress 350, egress 500, AHB 1,250 ps) | no easier than specified | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) | passed (`sdc`, `slack`) |
+| clock slew at registers, typical | at most 60 ps | 25.8 ps | 25.8 ps | 25.9 ps | 25.8 ps | 25.8 ps | 26.2 ps |
+| static IR drop, VDD / VSS | within 2% per rail | 0.32% / 0.42% | 0.32% / 0.42% | 0.32% / 0.42% | 0.32% / 0.42% | 0.30% / 0.27% | 0.39% / 0.39% (workload at 1.2 GHz) |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| top routing layer, keep-out | M7; 25 x 25 um, no M1 to M4 | M7; passed (own floorplan check, abstract check) | same base | same base | same base | M7; passed (own floorplan check, abstract check) | M7; passed (own floorplan check, abstract check) |
+| die area | base and speed grade: frozen outline, at most 78,552 um2; derivative: at most 66,767 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 78,550 um2 | 66,758 um2 (192.564 x 346.68 um) | 78,550 um2 (the base's outline) |
+| aspect, height to width | about 2; derivative 1.8 to 2.2 | 1.989 | same base | same base | same base | 1.800 | 1.989 |
+| cells (sign-off's count; placed includes the spares) | about 50,000 | 55,257 synthesized, 72,503 placed | 55,314 synthesized, 72,544 placed | 55,560 synthesized, 72,805 placed | 55,272 in the recipe netlist, 72,503 placed | 55,257 synthesized, 71,826 placed | 55,257 synthesized, 74,363 placed |
+| starting utilization, floorplan stage (spares apart) | base and speed grade 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | same base | 54.69% | 46.41% |
+| SLVT cells (own check, spares apart) | at most 28% | 0.8% (placed) | 1.7% (final layout) | 1.8% (final layout) | 1.7% (final layout) | 2.0% (placed) | 4.4% (placed) |
+| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 (at the base's clocks) |
+| alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run | not run (same RTL as the base) | not run (same RTL as the base) |
+| lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 | 20 | 20 |
+| coverage, lines and branches | at least 90% | 97.5%, 99.3% | 97.5%, 99.3% | 97.6%, 99.3% | 97.5%, 99.3% | 97.5%, 99.3% | 97.5%, 99.3% |
+| mutants caught, all and control | at least 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
+| power at the workload | | 131.1 mW (74.1 in SRAMs) | 131.1 mW | 131.2 mW | 131.1 mW | 130.5 mW (74.1 in SRAMs) | 149.6 mW at 1.2 GHz (80.5 in SRAMs) |
+| ECO instances added or moved | at most 500; ECO c none | | 57 (16 removed, none resized) | 310 (8 removed, none resized) | 0 (none removed or resized) | | |
+| ECO equivalence, final netlist to patched RTL | proved | | proved (`make equivalence-eco_a`) | proved (`make equivalence-eco_b`) | proved through the recipe netlist: sign-off's `equiv` (final netlist to recipe netlist), `make equivalence-eco_c` (recipe netlist to the revision's synthesis, that to the patched RTL) | | |
+| masks changed | | | | | V1, M2, V2, M3 (new wiring, M1 pads under its vias); V3 to M6 on the removed wiring of a few nets; V6 and above kept | | |
+| timing models against flat timing, every port | within 2 ps (own check) | 1.3 / 0.6 ps (slow / fast) | 1.3 / 0.6 ps | 1.3 / 0.6 ps | 1.3 / 0.6 ps | 1.2 / 0.6 ps | 1.3 / 0.6 ps |
+| routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
+| cell name in the views | derivatives their own | `eru` | `eru` | `eru` | `eru` | `eru_compact` (rename check passed) | `eru_fast` (rename check passed) |
+| drop-in for the base: abstract size, pin shapes, pin order (own check) | equal to the base's | | | | | | equal (`make check-dropin-fast`) |
+| hold buffers (own count) | | 6,976 (9.8% of the cells without spares) | | | 6,976 (none added) | 6,924 | 8,572 (11.7%) |
+| spare groups, cells, area (own check) | | 79, 1,027, 117.5 um2 | the base's | the base's | the base's, 15 used | 63, 819, 93.7 um2 | 79, 1,027, 117.5 um2 |
+| spare reach (own check) | | datapath 26.4 um; key channels 127.3 / 77.7 um through the macros | the base's | the base's | the base's | datapath 24.2 um; channels about 190 um | datapath 26.4 um |
+| global-route overflow (flow), router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 (changed nets alone) | 0, 0 (routability-driven placement) | 0, 0 |
 
 The size check scales the locked planned size of 100,000 cells, so it accepts up
 to 150,000 synthesized cells. Against the requirements' estimate of about 50,000
 the base has 55,257: 54,244 with the first spill-credit design at the shift span
 of 16 (run r01, the span in 16 to 32 nearest 50,000), 4,194 more for the
 seventh output-queue entry of the second (run r06), and 3,181 fewer after
-synthesis at high effort (run r10). Hold buffers are 6,019 of the base's cells
-(488 um2), and 7,540 of the speed grade's (630 um2). The model comparison and the routing trial are described in
+synthesis at high effort (run r10). Spare cells are no part of that count.
+Hold buffers are 6,976 of the base's cells (570.6 um2; 108 of them on the
+spare flops' scan links), and 8,572 of the speed grade's (706.7 um2). The
+model comparison and the routing trial are described in
 `doc/handoff.rst`. Run records are in `runs/` (table in
 `runs/README.rst`), closure notes for each revision in `doc/closure_*.rst`.
 
@@ -220,13 +228,14 @@ Closed:
   the tree's top (twin trunk buffers at the root, less reconvergence credit),
   and merging them took 228 of 8,800 hold buffers off on the layout with
   spares at the same setup (run r33); the merge is kept.
+- Release 1.3 on 8429e7a (run r36): the six levels built from an empty build
+  and judged by one uninterrupted `make signoff` with two sign-offs side by
+  side, in 3 h 46 min: SIGNOFF PASS for all six levels, every own check
+  passing. The speed grade is signed off for the first time, with its power
+  (149.6 mW) and IR drop (0.39%) judged at 1.2 GHz.
 
 Open:
 
-- Release 1.3: no release run has passed yet. Run r35 on e6198b8 signed off
-  the base and ECO b with spares; ECO a's and ECO c's failed checks are fixed
-  since (101b6ef, 7bfa3f5) but not judged in a whole run, and the compact
-  derivative and the speed grade with spares have not been through sign-off.
 - The speed grade has 8,572 hold buffers against the base's 6,976 (both with
   spares). The trunk merge of run r33 removed part of the growth, and the
   rest is not explained. Its hold margin at FF is small (see the table), and
@@ -243,15 +252,23 @@ Open:
   undecided with the project's equivalence job, which does not pair the trap
   flop's hold mux with the RTL's gated register; the chain through the
   recipe netlist and the revision's synthesis stands in for it (run r34).
+- The spare groups cost the base's worst setup path at SS (the ingress
+  group) 62 ps: +54.9 ps against +116.9 ps in release 1.2. It meets the
+  target; the placement was not worked on for it. ECO b's hold at FF is
+  +5.6 ps.
+- The equivalence job that lists an ECO revision's changed points can stop
+  early with an incomplete list (seen once, run r35's first start); the step
+  refuses such a list and runs the job up to three times (commit e6198b8).
+  This is a workaround; the cause is not known.
 - Not checked: timing of the block inside a top with its own clock tree (the
   models match the block's own timing), pin access other than straight from
   the pin's edge on its own layer (the routing trial's way in), and the SRAMs,
   which have typical views only and no layout. Both SPEF corners rest on the
   kit's one set of extraction rules.
-- Hold at the fast corner has 6.5 to 8.8 ps of margin; flat timing inside a top
+- Hold at the fast corner has 5.6 to 7.9 ps of margin; flat timing inside a top
   can read a few picoseconds worse than the block alone.
-- The route stage's hold repair still pads input ports (1,920 of the base's
-  6,019 hold buffers in release 1.2).
+- The route stage's hold repair still pads input ports (1,884 of the base's
+  6,976 hold buffers in release 1.3).
 - The derivative's key channels route with little margin: the same placement
   with M5's global-route reserve also lowered overflowed by one track (run
   r21), and with the spare groups its first placement left one M6 track over
@@ -288,8 +305,8 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   (`SIGNOFF_JOBS`, with `SIGNOFF_CORES` cores each), and then the own checks
   of each level (`make signoff-eru`, `signoff-eru_eco_a`, `signoff-eru_eco_b`,
   `signoff-eru_eco_c`, `signoff-eru_compact`, `signoff-eru_fast` for one
-  level).
-  `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
+  level). From an empty build folder it took 3 h 46 min on this machine
+  (run r36). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
   revision's equivalence, and every level's model comparison and routing
   trial.
 - `make check-alternating` runs the alternating 72/64-byte case.
