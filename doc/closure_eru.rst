@@ -1,5 +1,5 @@
 Jarrah-ERU closure note: base revision ``eru``
-=============================================
+==============================================
 
 The base revision is the frozen RTL with the second spill-credit design (run
 r06), synthesized at high effort (run r10) and laid out on the frozen outline of
@@ -156,8 +156,8 @@ What failed or went unchecked
 - The route stage's hold repair still pads input ports: 1,920 of the 6,019 hold
   buffers sit on port-input paths.
 
-Spare cells (release 1.3, not yet made)
----------------------------------------
+Spare cells (release 1.3)
+-------------------------
 
 Commit 43d43bf adds 79 spare groups (1,027 cells, 117.5 um2) after the first
 placement, and the base was laid out again with them (run r32). Release run
@@ -170,3 +170,10 @@ scan links). The spare check, scan shift, four-state reset, floorplan and
 hold-buffer count passed on the same layout in the working folder; run r35
 was stopped before its own checks. Verdict lines and worst paths are in
 ``runs/r35/eru_verdicts.txt`` and ``runs/r35/eru_worst_paths.txt``.
+
+Release 1.3 is commit 8429e7a. Release run r36 on it built the same layout
+from an empty build folder and gave SIGNOFF PASS (29 passed) with the same
+figures, and every own check passed: floorplan (46.41%), spare check (79
+groups, datapath reach 26.41 um), scan shift, four-state reset, alternating
+100.00, hold-buffer count (6,976), models (1.3 / 0.6 ps) and routing trial
+(``runs/r36_release.rst``, ``runs/r36/eru_verdicts.txt``).

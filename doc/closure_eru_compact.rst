@@ -172,8 +172,8 @@ What failed or went unchecked
 - The band's channel count is a report, not a check: global routing without
   overflow is the pass line.
 
-Spare cells (release 1.3, not yet made)
----------------------------------------
+Spare cells (release 1.3)
+-------------------------
 
 Commit 43d43bf adds 63 spare groups in the datapath (819 cells, 93.7 um2) and
 none in the channels. With them the first global route left one M6 track over
@@ -183,4 +183,9 @@ gives +115.3 ps of setup at SS and +8.0 ps of hold at FF, 6,924 hold buffers,
 no overflow and no router violation, and the spare, floorplan (54.69%) and
 hold-buffer checks passed. Release run r35 on commit e6198b8 gave it SIGNOFF PASS (29
 passed): setup at SS +117.0 ps, hold at FF +7.9 ps, IR drop 0.30%, 130.5 mW.
-The run did not reach its own checks, and release 1.3 is not made.
+The run did not reach its own checks. Release run r36 on release commit
+8429e7a built the same layout from an empty build folder, gave SIGNOFF PASS
+(29 passed) with the same figures, and every own check passed: floorplan,
+spare check (63 groups, datapath reach 24.19 um), scan shift, four-state
+reset, hold-buffer count (6,924), models (1.2 / 0.6 ps), routing trial and
+rename check (``runs/r36_release.rst``).

@@ -145,8 +145,8 @@ What failed or went unchecked
 - As for the base, timing through the SRAMs rests on their typical-only views,
   and the SRAMs have no layout in the GDS.
 
-Spare cells (release 1.3, not yet made)
----------------------------------------
+Spare cells (release 1.3)
+-------------------------
 
 The ECO stage ran again on the base with spare groups (run r32), with the same
 57 gates and no spare cell touched. In release run r35 on commit e6198b8 every
@@ -156,5 +156,8 @@ synthesis had built otherwise (``runs/r35_release.rst``). Since commit 101b6ef
 the revision's sign-off netlist is the base's synthesized netlist with the
 stage's cone copy, proved equal to the revision's synthesis by
 ``make equivalence-eco_a``; the check then passed in a scratch copy in 91 s.
-The revision is not signed off until a release run passes on that commit or
-a later one.
+Release run r36 on release commit 8429e7a gave SIGNOFF PASS (30 passed): 57
+cells added and 16 removed, none resized or moved, setup at SS +55.1 ps, hold
+at FF +7.0 ps; its own checks passed, with the final netlist proved equal to
+the patched RTL, the cone copy equal to the revision's synthesis and the copy
+with one gate inverted refused (``runs/r36_release.rst``).

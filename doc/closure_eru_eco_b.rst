@@ -156,8 +156,8 @@ What failed or went unchecked
 - As for the base, timing through the SRAMs rests on their typical-only views,
   and the SRAMs have no layout in the GDS.
 
-Spare cells (release 1.3, not yet made)
----------------------------------------
+Spare cells (release 1.3)
+-------------------------
 
 The ECO stage ran again on the base with spare groups (run r32). Release run
 r35 on commit e6198b8 gave SIGNOFF PASS (30 passed): 310 cells added and 8
@@ -166,4 +166,6 @@ removed, none resized or moved, worst setup at SS +51.0 ps, hold at FF
 RTL in 820 s, close to where ECO a's ran out; since commit 101b6ef it compares
 with the base's synthesized netlist plus the stage's cone copy, as ECO a's
 does, which passed in a scratch copy in 94 s. The own checks were not run in
-r35.
+r35. Release run r36 on release commit 8429e7a gave SIGNOFF PASS (30 passed)
+with the same figures, and its own checks passed, the three proofs included
+(``runs/r36_release.rst``).

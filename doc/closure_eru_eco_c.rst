@@ -100,6 +100,16 @@ V6 to V9 with M7 to M9 (13 of 13 items), and counted 0 cells added, removed,
 resized or moved and 36 nets rerouted. Worst setup at SS is +54.1 ps and hold
 at FF +7.0 ps, the base's. The equivalence with the recipe netlist, the
 comparison with the patched RTL, gate-level simulation, coverage (97.5% of
-lines, 99.3% of branches) and mutants (96.7%, 95.0% in control) passed. The
-revision is not signed off until a release run passes on that commit or a
-later one (``runs/r35_release.rst``).
+lines, 99.3% of branches) and mutants (96.7%, 95.0% in control) passed
+(``runs/r35_release.rst``).
+
+Release run r36 on release commit 8429e7a built the revision from an empty
+build folder with the same layout and gave SIGNOFF PASS (30 passed; antenna,
+levels, faults and record not applicable), crossings included, with the
+frozen check at 13 of 13 items and 0 cells added, removed, resized or moved.
+Its own checks passed: the instance count (budget 0), the spare check with
+the 15 used spares, scan shift, four-state reset, floorplan, the revision's
+synthesis proved equal to the patched RTL, the recipe netlist proved equal
+to that synthesis register by register and a recipe with one wrong input
+refused, the hold-buffer count (6,976), models (1.3 / 0.6 ps) and the routing
+trial (``runs/r36_release.rst``, ``runs/r36/eru_eco_c_verdicts.txt``).

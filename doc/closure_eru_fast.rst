@@ -1,5 +1,5 @@
 Jarrah-ERU closure note: speed grade ``eru_fast``
-================================================
+=================================================
 
 The speed grade is the base's synthesized netlist (the function of release
 1.0.1, without ECO a or b), its scan, clock gates and flops, laid out by the
@@ -183,8 +183,8 @@ What failed or went unchecked
   simulation of the speed grade, since it cannot run at 0.833 and 2.5 ns, so
   the crossings are simulated at the base's clock ratio only.
 
-Spare cells and power at 1.2 GHz (release 1.3, not yet made)
--------------------------------------------------------------
+Spare cells and power at 1.2 GHz (release 1.3)
+----------------------------------------------
 
 The testbench's option for the fabric clock alone gives the power workload
 ``clk_core`` at 0.833 ns with ``clk_ahb`` at 2.5 ns. On run r24's layout the
@@ -196,4 +196,11 @@ flow's final report gives +21.0 ps of setup at SS and +7.5 ps of hold at FF,
 and the spare and floorplan checks passed. In release run r35 its sign-off passed 26
 checks, the power check at ``clk_core`` 0.833 ns with ``clk_ahb`` 2.5 ns
 (about 149.6 mW) and IR drop (0.39%) among them, and was still in routing and
-goals when the session stopped, so the level is not signed off yet.
+goals when the session stopped. Release run r36 on release commit 8429e7a
+built the same layout from an empty build folder and gave SIGNOFF PASS (29
+passed): setup at SS +21.5 ps at 0.833 ns, hold at FF +6.9 ps, power 149.6 mW
+and IR drop 0.39% at the 1.2 GHz workload, port skew 21.9 ps. Its own checks
+passed: floorplan (SLVT 4.4% of the placed cells), spare check, scan shift,
+four-state reset, hold-buffer count (8,572), models (1.3 / 0.6 ps), routing
+trial, rename and drop-in checks (``runs/r36_release.rst``). The speed grade
+is signed off for the first time in release 1.3.
