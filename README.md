@@ -295,8 +295,9 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   and of the speed grade, the spare check's and ECO c recipe's bad cases, all
   on layouts with their spare groups. Once the base is placed, the function
   checks, the base's checks and the two derivatives run side by side.
-  `.ci/run` on a fresh clone of 1846ec4 with an empty HOME took 614 s; on
-  5537f07, before the spares, 587 s (at most 9.7 GB of memory in use). The credit monitor reads four signals inside the design through a probe
+  `.ci/run` on a fresh clone of 6b69124 (release 1.3's code) with an empty
+  HOME took 504 s; on 5537f07, before the spares, 587 s (at most 9.7 GB of
+  memory in use). The credit monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
 - `make signoff` builds the base, the three ECO revisions, the compact
