@@ -315,7 +315,7 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   of each kind, reach, tied inputs, open outputs, flops on free clock leaves
   and chains), `make check-spares-compact` and `make check-spares-fast` the
   derivatives', and `make check-spares-test` shows it rejecting twelve
-  damaged cases.
+  damaged layouts or netlists and two damaged lists of used spares.
 - `make eco_c` makes the metal-only ECO c on the routed base: the recipe
   `eco/eco_c/spares.tsv` on spare cells (`flow/eco_c.tcl`), the changed nets
   routed alone with every other wire held and spliced back
