@@ -21,14 +21,15 @@ signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # CI: SOURCES, FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN,
-# ROUTING TRIAL OF THE COMMITTED ABSTRACT, AND EACH DERIVATIVE'S PLACEMENT,
-# EARLY SIGN-OFF AND FLOORPLAN
+# ROUTING TRIAL OF THE COMMITTED ABSTRACT, EACH DERIVATIVE'S PLACEMENT, EARLY
+# SIGN-OFF AND FLOORPLAN, AND THE DELIVERED-CONSTRAINTS CHECK ON ITS BAD CASES
 # Once the base is placed, the function checks on the sources, the base's
-# checks and the two derivatives share nothing, so they run side by side.
+# checks, the two derivatives and the constraints check's cases (on an ECO
+# revision's synthesis) share nothing, so they run side by side.
 .PHONY: base-checks
 test:
 	$(MAKE) place
-	$(MAKE) -j 4 --output-sync=recurse signoff-function base-checks derivatives-placed
+	$(MAKE) -j 4 --output-sync=recurse signoff-function base-checks derivatives-placed check-sdc-test
 
 base-checks:
 	$(MAKE) equivalence equivalence-test
@@ -113,6 +114,7 @@ own-checks-eru:
 	$(MAKE) check-alternating || failed="$$failed check-alternating"; \
 	$(MAKE) hold-report || failed="$$failed hold-report"; \
 	$(MAKE) check-models-eru check-models-test || failed="$$failed check-models"; \
+	$(MAKE) check-sdc-eru || failed="$$failed check-sdc"; \
 	$(MAKE) check-trial-eru check-trial-test || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru failed:$$failed"; exit 1; fi
 
@@ -121,6 +123,7 @@ $(addprefix own-checks-eru_,$(ECO_REVISIONS)): own-checks-eru_%:
 	$(MAKE) check-$* || failed="$$failed own checks"; \
 	$(MAKE) equivalence-$* || failed="$$failed equivalence"; \
 	$(MAKE) check-models-eru_$* || failed="$$failed check-models"; \
+	$(MAKE) check-sdc-eru_$* || failed="$$failed check-sdc"; \
 	$(MAKE) check-trial-eru_$* || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_$* failed:$$failed"; exit 1; fi
 
@@ -132,6 +135,7 @@ own-checks-eru_eco_c:
 	$(MAKE) equivalence-eco_c || failed="$$failed equivalence"; \
 	$(MAKE) hold-report-eco_c || failed="$$failed hold-report"; \
 	$(MAKE) check-models-eru_eco_c || failed="$$failed check-models"; \
+	$(MAKE) check-sdc-eru_eco_c || failed="$$failed check-sdc"; \
 	$(MAKE) check-trial-eru_eco_c || failed="$$failed check-trial"; \
 	if [ -n "$$failed" ]; then echo "eru_eco_c failed:$$failed"; exit 1; fi
 
@@ -143,6 +147,7 @@ own-checks-$(COMPACT):
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) hold-report-compact || failed="$$failed hold-report"; \
 	$(MAKE) check-models-$(COMPACT) || failed="$$failed check-models"; \
+	$(MAKE) check-sdc-$(COMPACT) || failed="$$failed check-sdc"; \
 	$(MAKE) check-trial-$(COMPACT) || failed="$$failed check-trial"; \
 	$(MAKE) check-rename-test || failed="$$failed check-rename-test"; \
 	if [ -n "$$failed" ]; then echo "$(COMPACT) failed:$$failed"; exit 1; fi
@@ -155,6 +160,7 @@ own-checks-$(FAST):
 	$(MAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) hold-report-fast || failed="$$failed hold-report"; \
 	$(MAKE) check-models-$(FAST) || failed="$$failed check-models"; \
+	$(MAKE) check-sdc-$(FAST) || failed="$$failed check-sdc"; \
 	$(MAKE) check-trial-$(FAST) || failed="$$failed check-trial"; \
 	$(MAKE) check-dropin-fast || failed="$$failed check-dropin"; \
 	if [ -n "$$failed" ]; then echo "$(FAST) failed:$$failed"; exit 1; fi

@@ -36,6 +36,11 @@ build/%/src/design.json: $$(sort $$(wildcard eco/$$*/*.patch)) $(ECO_COPIED) scr
 	done
 	$(PYTHON) scripts/eco_design.py $@ build/$*/src
 
+# The patched constraints, which the revision's sign-off and hand-off views read
+$(foreach revision,$(ECO_REVISIONS) $(METAL_REVISIONS),$(eval \
+  $(addprefix build/$(revision)/src/constraints/,eru_func.sdc eru_shift.sdc eru_common.sdc eru_period.sdc): \
+  build/$(revision)/src/design.json ;))
+
 # SYNTHESIS OF THE PATCHED RTL
 build/%/synth/eru.synth.v: build/%/src/design.json tools/synth.tcl
 	mkdir -p $(@D)

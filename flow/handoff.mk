@@ -46,16 +46,25 @@ endef
 
 handoff: $(REVISIONS:%=handoff-%)
 
-# MODEL CONSTRAINTS
-# A run-time copy of the functional constraints without set_driving_cell, for
-# the timing models only.
-HANDOFF_SDC := $(HANDOFF_DIR)/sdc/eru_func.sdc
+# CONSTRAINTS OF EACH LEVEL
+# A level's views are written from the constraints that its own sign-off
+# configuration reads for each mode: the project's constraints, or for an ECO
+# revision the patched copy in its build folder (scripts/sdc_exceptions.py
+# sources). Each mode's file must be eru_MODE.sdc in one folder, beside the
+# eru_common.sdc and eru_period.sdc that it sources.
+SIGNOFF_SDC := $(shell $(PYTHON) scripts/sdc_exceptions.py sources $(REVISIONS:%=signoff/%.toml) || echo FAILED)
+$(if $(filter FAILED,$(SIGNOFF_SDC)),$(error cannot read the sign-off configurations' constraints: $(SIGNOFF_SDC)))
+signoff_sdc = $(patsubst $(1):$(2):%,%,$(filter $(1):$(2):%,$(SIGNOFF_SDC)))
+$(foreach revision,$(REVISIONS),$(eval SDC_DIR_$(revision) := $(dir $(call signoff_sdc,$(revision),func))))
+$(foreach revision,$(REVISIONS),$(foreach mode,func shift,$(if \
+  $(filter $(SDC_DIR_$(revision))eru_$(mode).sdc,$(call signoff_sdc,$(revision),$(mode))),,$(error \
+  signoff/$(revision).toml: mode $(mode) reads '$(call signoff_sdc,$(revision),$(mode))', not eru_$(mode).sdc beside the functional constraints))))
+sdc_files = $(addprefix $(SDC_DIR_$(1)),eru_func.sdc eru_shift.sdc eru_common.sdc eru_period.sdc)
 
-$(HANDOFF_SDC): constraints/eru_func.sdc constraints/eru_common.sdc constraints/eru_period.sdc
-	@mkdir -p $(@D)
-	cp constraints/eru_func.sdc constraints/eru_period.sdc $(@D)/
-	sed '/^set_driving_cell/d' constraints/eru_common.sdc > $(@D)/eru_common.sdc
-	! grep -n set_driving_cell $@ $(@D)/eru_common.sdc
+# MODEL CONSTRAINTS
+# A run-time copy of the level's functional constraints without
+# set_driving_cell, for the timing models only.
+handoff_model_sdc = $(HANDOFF_DIR)/$(1)/sdc/eru_func.sdc
 
 # VIEWS OF ONE REVISION
 # $(1) is the revision, $(2) its layout folder, $(3) its cell name and $(4)
@@ -65,6 +74,12 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).pins.csv \
   $(HANDOFF_DIR)/$(1)/$(1).checked $(HANDOFF_DIR)/$(1)/$(1)_slow.lib $(HANDOFF_DIR)/$(1)/$(1)_fast.lib \
   $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc \
   $(if $(filter-out eru,$(3)),$(HANDOFF_DIR)/$(1)/$(1).renamed)
+
+$(call handoff_model_sdc,$(1)): $(call sdc_files,$(1))
+	@mkdir -p $$(@D)
+	cp $(SDC_DIR_$(1))eru_func.sdc $(SDC_DIR_$(1))eru_period.sdc $$(@D)/
+	sed '/^set_driving_cell/d' $(SDC_DIR_$(1))eru_common.sdc > $$(@D)/eru_common.sdc
+	! grep -n set_driving_cell $$@ $$(@D)/eru_common.sdc
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds $(if $(filter-out eru,$(3)),scripts/gds_rename.py)
 	@mkdir -p $$(@D)
@@ -88,17 +103,17 @@ $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef $(call unr
 	$$(call handoff_timed,spef,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
 	  $(PNR) flow/handoff_spef.tcl,$(HANDOFF_DIR)/$(1)/logs/spef.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib $(call unrenamed,$(1),_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_SDC) \
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib $(call unrenamed,$(1),_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(call handoff_model_sdc,$(1)) \
   flow/handoff_model.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
 	$$(call handoff_timed,model_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
-	  ERU_CORNER=$$* ERU_SDC=$(HANDOFF_SDC) $(PNR) flow/handoff_model.tcl,$(HANDOFF_DIR)/$(1)/logs/model_$$*.log)
+	  ERU_CORNER=$$* ERU_SDC=$(call handoff_model_sdc,$(1)) $(PNR) flow/handoff_model.tcl,$(HANDOFF_DIR)/$(1)/logs/model_$$*.log)
 
 # The period check reads the clock line as write_sdc gives it.
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc $(call unrenamed,$(1),_%.sdc): constraints/eru_%.sdc constraints/eru_common.sdc \
-  constraints/eru_period.sdc $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef \
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc $(call unrenamed,$(1),_%.sdc): $(call sdc_files,$(1)) \
+  $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef \
   flow/handoff_sdc.tcl flow/views.tcl $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
 	$$(call handoff_timed,sdc_$$*,ERU_LAYOUT=$(2) ERU_VIEWS=$(HANDOFF_DIR)/$(1) ERU_REVISION=$(1) ERU_CELL=$(3) $(4) \
-	  ERU_MODE=$$* $(PNR) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log)
+	  ERU_MODE=$$* ERU_SDC=$(SDC_DIR_$(1))eru_$$*.sdc $(PNR) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log)
 	@if [ $$* = func ] && ! grep -q '^create_clock -name clk_core -period $(or $(CORE_PERIOD_$(1)),1000)\.0000 ' \
 	    $(HANDOFF_DIR)/$(1)/$(1)_func.sdc; then \
 	  grep -n '^create_clock' $(HANDOFF_DIR)/$(1)/$(1)_func.sdc; \
@@ -188,6 +203,61 @@ check-rename-test: $(HANDOFF_DIR)/$(RENAME_TEST)/$(RENAME_TEST).renamed
 	fi
 	@grep -qF "FAIL cannot read" $(RENAME_CASES)/missing.log || { cat $(RENAME_CASES)/missing.log; exit 1; }
 	@echo "missing view: rejected (cannot read)"
+
+# DELIVERED CONSTRAINTS AGAINST THE SIGN-OFF'S
+# Each mode's delivered SDC must hold the exceptions of the constraints that
+# the level's sign-off configuration reads for that mode: both are read on the
+# routed layout and written back in one form (scripts/sdc_exceptions.py,
+# flow/sdc_written.tcl), and their false and multicycle paths, delays, case
+# analysis, clock groups and disabled arcs are compared.
+SDC_CHECK_SCRIPTS := scripts/sdc_exceptions.py flow/sdc_written.tcl $(HANDOFF_SCRIPTS)
+
+.PHONY: check-sdc $(REVISIONS:%=check-sdc-%) check-sdc-test
+check-sdc: $(REVISIONS:%=check-sdc-%)
+
+# $(1) is the revision, $(2) its layout folder.
+define sdc_revision
+check-sdc-$(1): $(HANDOFF_DIR)/$(1)/sdc_check/checked
+
+$(HANDOFF_DIR)/$(1)/sdc_check/checked: $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc \
+  signoff/$(1).toml $(call sdc_files,$(1)) $(2)/6_final.def $(SDC_CHECK_SCRIPTS)
+	@rm -f $$@
+	$(PYTHON) scripts/sdc_exceptions.py check signoff/$(1).toml --layout $(2) --tool "$(PNR)" --work $$(@D) \
+	  --delivered func $(HANDOFF_DIR)/$(1)/$(1)_func.sdc --delivered shift $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
+	touch $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call sdc_revision,$(revision),$(LAYOUT_$(revision)))))
+
+# Each case (tests/cases/sdc_*.sdc) is a delivered SDC that must fail the
+# check for the reason that its '# expect:' line gives. Its '# level:' and
+# '# mode:' lines name the sign-off configuration and the mode, and the check
+# reads both on that level's synthesized netlist.
+SDC_CASES := $(sort $(wildcard tests/cases/sdc_*.sdc))
+sdc_case_netlist = $(if $(filter eru,$(1)),$(SYNTH_DIR)/eru.synth.v,build/$(patsubst eru_%,%,$(1))/synth/eru.synth.v)
+SDC_CASE_LEVELS := $(sort $(foreach case,$(SDC_CASES),$(shell sed -n 's/^# level: //p' $(case))))
+
+check-sdc-test: $(foreach level,$(SDC_CASE_LEVELS),$(call sdc_case_netlist,$(level)) $(call sdc_files,$(level))) \
+  $(SDC_CHECK_SCRIPTS)
+	@[ -n "$(SDC_CASES)" ] || { echo "check-sdc-test: no case"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@for case in $(SDC_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  mode=$$(sed -n 's/^# mode: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  netlist=$$([ "$$level" = eru ] && echo $(SYNTH_DIR)/eru.synth.v || echo build/$${level#eru_}/synth/eru.synth.v); \
+	  if [ -z "$$level" ] || [ -z "$$mode" ] || [ -z "$$expect" ]; then echo "$$case: no level, mode or expect line"; exit 1; fi; \
+	  if $(PYTHON) scripts/sdc_exceptions.py check signoff/$$level.toml --netlist $$netlist --tool "$(PNR)" \
+	      --work $(HANDOFF_DIR)/cases/$$name --only --delivered $$mode $$case > $(HANDOFF_DIR)/cases/$$name.log 2>&1; then \
+	    cat $(HANDOFF_DIR)/cases/$$name.log; echo "$$case: accepted, should fail with '$$expect'"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect" $(HANDOFF_DIR)/cases/$$name.log; then \
+	    tail -20 $(HANDOFF_DIR)/cases/$$name.log; echo "$$case: failed without '$$expect'"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(HANDOFF_DIR)/cases/$$name.log | cut -c1-240; \
+	  echo "$$case: rejected ($$expect)"; \
+	done
 
 # TIMING MODELS AGAINST FLAT TIMING
 # Each revision's model at each corner is timed in a top that holds it as its
