@@ -131,7 +131,11 @@ Figures
 
 The new crossing, ``u_parser.length_toggle_xing`` into ``clk_ahb``, is listed in
 the revision's sign-off configuration as a synchroniser, and its path is bounded
-like the table handshake's in the revision's constraints patch. The 25 new flops
+like the table handshake's in the revision's constraints patch: one core period
+with clock latency ignored, and no hold check. The revision's hand-off SDC
+files, and the run-time constraints that its timing models are written from,
+come from that patched copy, so the SDC files carry the same bound and
+exception. The path lies inside the block, so the models hold no arc for it. The 25 new flops
 hang on existing clock leaves of their domains, and the four on the AHB side
 joined chain 39, which now holds 510 flops. By the flow's extraction of the
 revision, the flag's paths at the slow corner have +945.4 ps from

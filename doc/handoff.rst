@@ -82,11 +82,12 @@ Views
      - no
    * - ``REV_slow.lib``, ``REV_fast.lib``
      - timing models, the level's cell in library ``REV_slow`` or ``REV_fast``
-     - ``6_final.odb``, the corner's SPEF, the functional constraints
+     - ``6_final.odb``, the corner's SPEF, the level's functional constraints
      - no
    * - ``REV_func.sdc``, ``REV_shift.sdc``
      - constraints of each mode
-     - the project's constraints, read on the extracted layout
+     - the constraints that the level's sign-off reads, read on the extracted
+       layout
      - no
 
 The abstract and the pin order carry no date, and the same layout gives the
@@ -436,8 +437,8 @@ Each model is written by ``write_timing_model`` in a session of its own with
 only its corner's Liberty loaded. With both corners in one session the fast
 model would get the slow corner's clock-to-output and hide hold misses at the
 top. The session reads the layout, the corner's SPEF and a run-time copy of the
-functional constraints (``build/handoff/sdc/``) with clocks propagated, so the
-arcs include the block's clock tree.
+level's functional constraints (``build/handoff/REV/sdc/``) with clocks
+propagated, so the arcs include the block's clock tree.
 
 The run-time copy leaves out the ``set_driving_cell`` line of the common
 constraints, because the model would otherwise count the assumed port driver
@@ -463,14 +464,32 @@ The models rest on the following:
 Constraints
 -----------
 
-``REV_func.sdc`` and ``REV_shift.sdc`` are the project's constraints as
+``REV_func.sdc`` and ``REV_shift.sdc`` are the constraints that the level's
+sign-off configuration (``signoff/REV.toml``) reads for each mode, as
 ``write_sdc`` gives them after they were read on the extracted layout with both
-corners loaded and clocks propagated. The port budgets then refer to a named
-register, the one nearest the mean clock arrival at both corners, so the files
-need no helper from the sign-off installation. The writer names the slow
-library in ``set_driving_cell``. That name is dropped, so the files serve at
-either corner. The written files keep no comments, and the reasons for each
-exception stand in ``constraints/``.
+corners loaded and clocks propagated. For the base, ECO a, ECO c and the
+derivatives these are the files in ``constraints/``. ECO b's sign-off reads
+its patched copy, in which the crossing bound into ``clk_ahb`` (one core
+period with clock latency ignored, and no hold check) covers the length
+toggle ``u_parser.length_toggle_xing`` as well as the table handshake, so
+``eru_eco_b_func.sdc`` and ``eru_eco_b_shift.sdc`` carry that bound and
+exception too. The timing models' run-time copy is made from the same files.
+
+The port budgets refer to a named register, the one nearest the mean clock
+arrival at both corners, so the files need no helper from the sign-off
+installation. The writer names the slow library in ``set_driving_cell``. That
+name is dropped, so the files serve at either corner. The written files keep
+no comments. The reasons for each exception stand in ``constraints/``, and for
+ECO b's toggle in ``eco/eco_b/constraints.patch``.
+
+``make check-sdc`` holds every level's two files to the constraints that its
+sign-off reads (``scripts/sdc_exceptions.py``, ``flow/sdc_written.tcl``). For
+each mode both are read on the routed layout and written back in one form,
+and their false and multicycle paths, maximum and minimum delays, case
+analysis, constant values, clock groups and disabled arcs must be the same.
+Any command that the filter does not know fails it. ``make check-sdc-test``
+shows it rejecting ECO b's functional file as it was built from the base's
+constraints, on the revision's synthesized netlist.
 
 The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on
 every output, the port budgets and clock uncertainties of the specification,
