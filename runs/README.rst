@@ -383,3 +383,15 @@ SRAMs rests on their typical-only view, so it is an estimate.
      - 0
      - 0
      - 12,436 (base)
+   * - r37
+     - a5a53df, hand-off SDC from each level's own constraints
+       (``r37_handoff_sdc.rst``)
+     - views and timing models of six levels rebuilt, constraints check
+       (failing ECO b's earlier views, passing all six after), ECO b's whole
+       sign-off: SIGNOFF PASS, own checks passing
+     - +51.0 (ECO b)
+     - 0
+     - +5.6 (ECO b)
+     - 0
+     - 0
+     - 12,471 (ECO b)

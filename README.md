@@ -36,7 +36,16 @@ instance counts and proofs, model comparisons, routing trials, rename and
 drop-in checks). The figures under "Targets and results" are run r36's. An
 earlier attempt on e6198b8 (run r35) failed ECO a's equivalence and ECO c's
 crossing list; both were fixed (101b6ef, 7bfa3f5) before the release commit.
-Commits after 8429e7a change only documents and run records.
+
+Release 1.3's hand-off SDC files of `eru_eco_b` were written from the base's
+constraints, so they lacked the crossing bound and hold exception that the
+revision's constraints patch gives its length toggle. From commit a5a53df
+every level's SDC files and model constraints are written from the
+constraints that its sign-off reads, `make check-sdc` compares their
+exceptions, and ECO b's views and sign-off were built again on a5a53df with
+the same verdict and figures (run r37, `runs/r37_handoff_sdc.rst`). No layout
+changed. The other commits after 8429e7a change only documents and run
+records.
 
 Each level against release 1.2 (run r28), from the sign-offs of runs r28 and
 r36 and the own hold-buffer count; placed cells are the sign-off's count,
@@ -127,6 +136,7 @@ a row names another run.
 | masks changed | | | | | V1, M2, V2, M3 (new wiring, M1 pads under its vias); V3 to M6 on the removed wiring of a few nets; V6 and above kept | | |
 | timing models against flat timing, every port | within 2 ps (own check) | 1.3 / 0.6 ps (slow / fast) | 1.3 / 0.6 ps | 1.3 / 0.6 ps | 1.3 / 0.6 ps | 1.2 / 0.6 ps | 1.3 / 0.6 ps |
 | routing trial of the abstract at a top (own check) | every pin reached, every net routed, no violation | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | same | same | same | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations | 1,248 pins with access, 1,248 of 1,248 nets routed, 0 violations |
+| hand-off SDC exceptions against the constraints that the level's sign-off reads (own check, run r37) | the same | equal, 8 in `func`, 6 in `shift` | equal | equal, ECO b's patch included | equal | equal | equal |
 | cell name in the views | derivatives their own | `eru` | `eru` | `eru` | `eru` | `eru_compact` (rename check passed) | `eru_fast` (rename check passed) |
 | drop-in for the base: abstract size, pin shapes, pin order (own check) | equal to the base's | | | | | | equal (`make check-dropin-fast`) |
 | hold buffers (own count) | | 6,976 (9.8% of the cells without spares) | | | 6,976 (none added) | 6,924 | 8,572 (11.7%) |
@@ -233,6 +243,11 @@ Closed:
   side, in 3 h 46 min: SIGNOFF PASS for all six levels, every own check
   passing. The speed grade is signed off for the first time, with its power
   (149.6 mW) and IR drop (0.39%) judged at 1.2 GHz.
+- Hand-off SDC files and model constraints of each level from the constraints
+  that its sign-off reads, an ECO revision's patched copy included, with
+  `make check-sdc` in every level's own checks and its bad case (ECO b's
+  earlier functional file) in `make test`; ECO b's views rebuilt and its
+  sign-off passed again (run r37 on a5a53df).
 
 Open:
 
@@ -277,6 +292,10 @@ Open:
   be judged again at global route.
 - No ECO revision exists on the derivative's outline or on the speed grade's
   layout.
+- The reset bound's pattern `u_core_reset.release_*` also matches the tie cell
+  that the layout adds under each reset synchronizer, so the delivered SDC
+  files name those two cells in it. The bound has no path to them, and it was
+  left as it is.
 
 ## Building
 
@@ -293,8 +312,10 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   with its bad-input cases (the scan link report's too), and the floorplan
   and placement, early sign-off and floorplan check of the compact derivative
   and of the speed grade, the spare check's and ECO c recipe's bad cases, all
-  on layouts with their spare groups. Once the base is placed, the function
-  checks, the base's checks and the two derivatives run side by side.
+  on layouts with their spare groups, and the delivered-constraints check's
+  bad case on ECO b's synthesis. Once the base is placed, the function
+  checks, the base's checks, the two derivatives and that case run side by
+  side.
   `.ci/run` on a fresh clone of 6b69124 (release 1.3's code) with an empty
   HOME took 504 s; on 5537f07, before the spares, 587 s (at most 9.7 GB of
   memory in use). The credit monitor reads four signals inside the design through a probe
@@ -308,8 +329,8 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   `signoff-eru_eco_c`, `signoff-eru_compact`, `signoff-eru_fast` for one
   level). From an empty build folder it took 3 h 46 min on this machine
   (run r36). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It also runs each ECO
-  revision's equivalence, and every level's model comparison and routing
-  trial.
+  revision's equivalence, and every level's model comparison, routing trial
+  and constraints check.
 - `make check-alternating` runs the alternating 72/64-byte case.
 - `make check-spares` holds the base's final layout to the spare plan (count
   of each kind, reach, tied inputs, open outputs, flops on free clock leaves
@@ -327,10 +348,17 @@ plus OpenROAD, Verilator, Yosys and KLayout.
 - `make check-models` compares each revision's timing models with its flat
   timing, port by port, and `make check-models-test` shows it rejecting the
   slow model in place of the fast one.
-- `make handoff` builds the hand-off views of the base and both ECO revisions
-  (`make handoff-eru` for the base alone), and `make views-eru` copies the
-  abstract and pin order into `views/eru/`. `make check-abstract-test` shows
-  the abstract's check rejecting damaged copies.
+- `make check-sdc` holds each level's delivered SDC files to the constraints
+  that its sign-off configuration reads (for an ECO revision its patched
+  copy): false and multicycle paths, delays, case analysis, clock groups and
+  disabled arcs must be the same. `make check-sdc-test` shows it rejecting
+  ECO b's functional SDC as it was built from the base's constraints.
+- `make handoff` builds the hand-off views of every level
+  (`make handoff-eru` for the base alone), each level's SDC files and model
+  constraints from the constraints that its sign-off reads, and
+  `make views-eru` copies the abstract and pin order into `views/eru/`.
+  `make check-abstract-test` shows the abstract's check rejecting damaged
+  copies.
 - `make check-trial` routes each level's abstract in a trial top, and
   `make check-trial-test` shows the trial passing the committed base abstract
   and failing two damaged copies and two routed trials with one net damaged.
