@@ -24,7 +24,9 @@ Clocks and resets
    * - ``rst_core_n``
      - core reset, active low, asynchronous to both clocks.
    * - ``clk_ahb``
-     - fabric clock, 400 MHz, asynchronous to ``clk_core``.
+     - fabric clock, 400 MHz, asynchronous to ``clk_core``. It may stop while
+       ``rst_core_n`` is high and no transfer or command is in progress.
+       Traffic does not depend on it.
    * - ``ahb_hresetn``
      - AHB-Lite HRESETn, active low, asserted and released in step with ``clk_ahb``.
 
@@ -42,14 +44,16 @@ undefined effect. While it is low, and until the table initialization has ended:
 - The AHB-Lite slave keeps running. From the fourth ``clk_ahb`` edge after
   ``rst_core_n`` falls, ``STATUS.READY`` reads 0 and every command write is
   refused. A command accepted before then ends as carried out or as aborted. A command that was pending is dropped, ``STATUS.PENDING``
-  clears and ``STATUS.ABORTED`` is set. Such a command may or may not have been
-  applied.
+  clears and ``STATUS.ABORTED`` is set. From the same edge a dropped command's
+  PENDING reads 0 and ABORTED 1 (for an AHB reset at the same time, see AHB
+  reset). Such a command may or may not have been applied.
 
 After ``rst_core_n`` rises the core leaves reset within 6 ``clk_core`` cycles and
 then writes the all-zero codeword to every key and context word (the table
 initialization, 2,048 cycles). ``in_ready`` rises when it ends, between 2,048
-and 2,056 ``clk_core`` cycles after ``rst_core_n`` rises, and
-``STATUS.READY`` rises at most 8 ``clk_ahb`` cycles later. After initialization
+and 2,056 ``clk_core`` cycles after ``rst_core_n`` rises. ``STATUS.READY`` reads
+1 from the fourth ``clk_ahb`` edge after the ``clk_core`` edge at which
+``in_ready`` rises. After initialization
 every key is invalid and every context has action 0, so every upstream frame
 goes to the host as an unknown session and every downstream frame as disabled.
 
@@ -64,10 +68,15 @@ transfer in the first cycle after ``ahb_hresetn`` rises.
 
 An AHB reset never reaches the core. A command that was pending when it came is
 completed: ``STATUS.PENDING`` still reads 1 until the command ends, and a read
-command still delivers its data to ``RDATA`` and ``RCHECK``. Traffic is not
-affected.
+command still delivers its data to ``RDATA`` and ``RCHECK``. PENDING of a
+command that ends during an AHB reset, or in the three ``clk_ahb`` cycles after
+it, falls at the fourth ``clk_ahb`` edge after ``ahb_hresetn`` rises. Traffic is
+not affected.
 
-Both resets together behave as a core reset followed by an AHB reset.
+Both resets together, with ``ahb_hresetn`` low at the fourth ``clk_ahb`` edge
+after ``rst_core_n`` falls, behave as a core reset followed by an AHB reset. A
+core reset that drops a command during an AHB reset, or in the three
+``clk_ahb`` cycles after one, leaves ABORTED at 0.
 
 Segment bus
 -----------
@@ -229,9 +238,9 @@ the host unmodified, with ``out_host`` = 1.
        other than 0x0800 and 0x86DD
    * - 6
      - table error
-     - upstream: one of the four key words of the bucket is uncorrectable; then,
-       for a frame that has a context (below), one of its four context words is
-       uncorrectable
+     - upstream: one of the four key words of the bucket is uncorrectable;
+       either direction: one of the four context words of the frame's context
+       is uncorrectable
    * - 1
      - unknown session
      - upstream: no valid key of the bucket matches
@@ -384,7 +393,8 @@ word k holds C[32k+31:32k].
    * - 27:14
      - MTU in bytes, compared with the L3 length
    * - 13:10
-     - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved
+     - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved and
+       ignored
    * - 9:0
      - reserved, written as 0
 
@@ -419,7 +429,9 @@ accepted, and ``STATUS.PENDING`` shows which.
      - ``COMMAND``
      - write only, reads 0
      - 
-     - bits 1:0 opcode, bit 2 raw, bits 5:4 way, bits 26:16 index
+     - bits 1:0 opcode, bit 2 raw, bits 5:4 way, bits 26:16 index. Other bits
+       are ignored, and so are bits 26:25 of a key command, the way bits of a
+       context command and the raw bit of a read.
    * - 0x10 to 0x1C
      - ``WDATA0`` to ``WDATA3``
      - read and write
@@ -429,7 +441,7 @@ accepted, and ``STATUS.PENDING`` shows which.
      - ``WCHECK``
      - read and write
      - 0
-     - bits 27:0, check bits for a raw write
+     - bits 27:0, check bits for a raw write. Bits 31:28 read 0.
    * - 0x30 to 0x3C
      - ``RDATA0`` to ``RDATA3``
      - read only
@@ -439,12 +451,13 @@ accepted, and ``STATUS.PENDING`` shows which.
      - ``RCHECK``
      - read only
      - 0
-     - bits 27:0, check bits of the last read command
+     - bits 27:0, check bits of the last read command. Bits 31:28 read 0.
 
 READY is 1 when the core is out of reset and its table initialization has
 ended. PENDING is 1 from the accepted command write until the command has been
 carried out. ABORTED is set when a core reset drops a pending command. REFUSED is
-set when a command write is refused.
+set when a command write is refused. A bit that is set in the ``clk_ahb`` cycle
+of a write that clears it stays set.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -464,7 +477,8 @@ Table commands
      - key read
      - bucket, way
      - RDATA0 to RDATA3 receive the stored word's bits 99:0 in the same layout,
-       the rest of RDATA3 reads 0, and RCHECK[7:0] its bits 107:100
+       the rest of RDATA3 reads 0, and RCHECK[7:0] its bits 107:100.
+       RCHECK[27:8] reads 0.
    * - 2
      - context write
      - context index in bits 26:16
@@ -483,8 +497,9 @@ A command write is accepted when READY is 1 and PENDING is 0, and answered OKAY.
 Otherwise it is refused: it gets an ERROR response, has no effect, and sets
 REFUSED. An accepted command copies COMMAND, WDATA0 to WDATA3 and WCHECK, so
 later writes to these registers do not change it. It ends within 64 ``clk_core``
-cycles plus 8 ``clk_ahb`` cycles, whatever the traffic, unless ``out_ready`` is
-held low.
+cycles plus 8 ``clk_ahb`` cycles, whatever the traffic. Every ``clk_core`` cycle
+in which ``out_ready`` is low adds one cycle to this bound, and each stall adds
+8 more once ``out_ready`` is high again.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -516,12 +531,24 @@ The ingress lowers ``in_ready`` for one cycle after the last segment of a frame
 that may grow into an extra segment (downstream with more than 48 bytes in its
 last segment, upstream of more than one segment with more than 8) when the four
 spill credits are spoken for, for a table command, and while the pipeline is
-stalled by ``out_ready``. A marked segment keeps its credit for at least 12
+stalled by ``out_ready``. Each segment waiting in the output queue behind the
+egress port register also counts against the four credits. The ingress sees
+the queue three cycles late, so a queued segment counts from the third edge
+after it enters the queue to the second edge after it moves to the port
+register. A marked segment keeps its credit for at least 12
 cycles after it was accepted. The credit returns after 12 cycles when the
 segment accepted next, with no idle cycle or command hole between the two,
 starts a rewritten upstream frame of more than one segment, and otherwise when
-the marked segment reaches the crossbar. A
-stall by ``out_ready`` ends at most 8 cycles after ``out_ready`` is high again.
+the marked segment reaches the crossbar.
+
+A stall by ``out_ready`` ends at most 8 cycles after ``out_ready`` is high again:
+``in_ready`` is high again by the eighth ``clk_core`` edge after the first edge
+at which ``out_ready`` is sampled high. Spills that were credited before the
+stall can then hold the pipeline for one cycle each, so ``in_ready`` can still
+be low for single cycles, and for the hole of a marked segment taken in such a
+cycle, until the 21st ``clk_core`` edge after the last edge at which
+``out_ready`` was sampled low. No segment is lost, and the stall's cycles are
+paid then instead of added.
 
 While ``out_valid`` is low the other egress outputs are undefined.
 

@@ -147,6 +147,51 @@ never spill, such as short downstream frames to the host, still hold their
 credit until the crossbar, and back-to-back 64-byte downstream frames, which
 all grow into two segments, get a hole after each once the credits are spent.
 
+Recovery after a stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+``advance`` falls for the next cycle when the queue's count plus this cycle's
+pushes reaches 6 (``room_needed`` above 7). With ``out_ready`` high every
+single push is matched by a move to the port register, so the queue keeps the
+count that a stall leaves, and only a double push raises it. We count edges
+from F, the first edge at which ``out_ready`` is sampled high after a stall,
+and from L = F - 1, the last edge at which it was sampled low.
+
+A stall leaves at most 7 entries. ``advance`` is then low for at most three
+cycles (counts 7, 6 and 5), the skid entry moves to the slot at F + 3, and
+``in_ready`` is sampled high again at F + 4. A marked segment in the skid entry
+that needs a hole, and one more double push in that cycle, make it F + 6,
+inside the 8 cycles that the specification gives.
+
+The ingress sees the queue's count three edges late, through ``count``,
+``queue_extra_q`` and ``credit_free_q``. A mark taken at L + 2 or earlier can
+therefore get a credit that the entries left by the stall would have refused.
+When its spill is pushed together with the next frame's first segment, the
+queue holds 4 entries, ``advance`` falls for one cycle, a segment taken in that
+cycle goes to the skid entry, and ``in_ready`` is sampled low two edges after
+the double push. The latest such edge follows from the pipeline and the queue:
+
+- A mark taken at edge A is pushed with its spill at A + 16 + D: 15 edges to
+  the egress port register, one more for the spill, and D for the edges in
+  between at which the pipeline did not move.
+- Let P be the queue's count plus the credited marks whose spill is not yet
+  pushed. A mark takes a credit only when P, with the count as seen three
+  edges earlier, stays at 4 or below with it. An edge at which ``out_ready`` is
+  low either adds one to P (the pipeline moves and nothing leaves) or holds the
+  pipeline, not both. Every edge after L at which the pipeline stands drains an
+  entry with no push and takes one off P, and the mark's double push lowers
+  ``advance`` only while P is 5 or more. Over the edges from A - 2 to L this
+  gives (A - L) + D <= 2.
+- ``in_ready`` is therefore sampled low at most A + 16 + D + 2 - L <= 20 edges
+  after L. A marked segment taken into the skid entry in that cycle gets its
+  hole one edge later, so ``in_ready`` can be low up to the 21st edge after L.
+
+A mark taken at L + 3 or later is credited against the whole count, so at its
+double push the queue holds at most 3 entries and ``advance`` stays high. Each
+such fall costs one cycle and loses nothing, and the rates and the 20-cycle
+latency bound are not affected. The stall's cycles are paid then instead of
+added.
+
 Holes and table commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index cb4a4ae..3af7784 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -240,7 +240,8 @@ the host unmodified, with ``out_host`` = 1.
+@@ -249,7 +249,8 @@
       - the context's forward bit (action bit 0) is 0
     * - 3
       - MTU
@@ -12,7 +10,7 @@ index cb4a4ae..3af7784 100644
     * - 0
       - none
       - the frame is rewritten and ``out_host`` is 0
-@@ -275,8 +276,9 @@ for 0x86DD, and every byte from the received L3 start to the end of the frame.
+@@ -284,8 +285,9 @@
  The output is 8 + 4m - 4n bytes longer than the input.
  
  A frame whose L3 length disagrees with the bytes that it carries (padding, or a
@@ -24,12 +22,12 @@ index cb4a4ae..3af7784 100644
  
  Lookup tables
  -------------
-@@ -382,7 +384,7 @@ word k holds C[32k+31:32k].
+@@ -391,7 +393,7 @@
     * - 43:28
       - inner tag TCI
     * - 27:14
 -     - MTU in bytes, compared with the L3 length
 +     - MTU in bytes, compared with the L3 length plus 4 for each inserted tag
     * - 13:10
-      - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved
-    * - 9:0
+      - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved and
+        ignored

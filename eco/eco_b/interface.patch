@@ -1,17 +1,16 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index cb4a4ae..f4014ec 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -43,7 +43,7 @@ undefined effect. While it is low, and until the table initialization has ended:
-   ``rst_core_n`` falls, ``STATUS.READY`` reads 0 and every command write is
+@@ -46,7 +46,8 @@
    refused. A command accepted before then ends as carried out or as aborted. A command that was pending is dropped, ``STATUS.PENDING``
-   clears and ``STATUS.ABORTED`` is set. Such a command may or may not have been
--  applied.
-+  applied. ``STATUS.LENGTH`` keeps its value.
+   clears and ``STATUS.ABORTED`` is set. From the same edge a dropped command's
+   PENDING reads 0 and ABORTED 1 (for an AHB reset at the same time, see AHB
+-  reset). Such a command may or may not have been applied.
++  reset). Such a command may or may not have been applied. ``STATUS.LENGTH``
++  keeps its value.
  
  After ``rst_core_n`` rises the core leaves reset within 6 ``clk_core`` cycles and
  then writes the all-zero codeword to every key and context word (the table
-@@ -57,10 +57,11 @@ AHB reset
+@@ -61,10 +62,11 @@
  ~~~~~~~~~
  
  ``ahb_hresetn`` must stay low for at least 2 ``clk_ahb`` cycles. It resets the
@@ -27,7 +26,7 @@ index cb4a4ae..f4014ec 100644
  
  An AHB reset never reaches the core. A command that was pending when it came is
  completed: ``STATUS.PENDING`` still reads 1 until the command ends, and a read
-@@ -185,7 +186,7 @@ An upstream frame must carry a PPPoE session header at offset p = 14 + 4n:
+@@ -194,7 +196,7 @@
       - 
     * - p + 4
       - PPPoE length
@@ -36,7 +35,7 @@ index cb4a4ae..f4014ec 100644
     * - p + 6
       - PPP protocol
       - 0x0021 (IPv4) or 0x0057 (IPv6)
-@@ -278,6 +279,44 @@ A frame whose L3 length disagrees with the bytes that it carries (padding, or a
+@@ -287,6 +289,46 @@
  cut packet longer than 64 bytes) is rewritten all the same. The MTU compare and
  the PPPoE length use the L3 length only.
  
@@ -77,11 +76,13 @@ index cb4a4ae..f4014ec 100644
 +``STATUS.LENGTH`` at one point in its setting window, which opens when the
 +frame's last segment is accepted and closes 8 ``clk_ahb`` cycles after that
 +segment has left on the egress bus.
++While ``clk_ahb`` is stopped, a disagreement may not set ``STATUS.LENGTH``,
++because two changes of the toggle in that time cancel.
 +
  Lookup tables
  -------------
  
-@@ -414,7 +453,7 @@ accepted, and ``STATUS.PENDING`` shows which.
+@@ -424,7 +466,7 @@
       - read, write 1 to clear
       - 0
       - bit 0 READY (read only), bit 1 PENDING (read only), bit 2 ABORTED, bit 3
@@ -90,15 +91,15 @@ index cb4a4ae..f4014ec 100644
     * - 0x04
       - ``COMMAND``
       - write only, reads 0
-@@ -444,7 +483,16 @@ accepted, and ``STATUS.PENDING`` shows which.
+@@ -456,8 +498,15 @@
  READY is 1 when the core is out of reset and its table initialization has
  ended. PENDING is 1 from the accepted command write until the command has been
  carried out. ABORTED is set when a core reset drops a pending command. REFUSED is
--set when a command write is refused.
+-set when a command write is refused. A bit that is set in the ``clk_ahb`` cycle
+-of a write that clears it stays set.
 +set when a command write is refused. LENGTH is set by an upstream frame that
-+fails the PPPoE length check. A bit that is set stays set until software writes
-+1 to it. When a frame sets LENGTH in the same ``clk_ahb`` cycle as such a write
-+clears it, LENGTH stays set.
++fails the PPPoE length check. A bit that is set in the ``clk_ahb`` cycle of a
++write that clears it stays set.
 +
 +LENGTH is cleared by an AHB reset and keeps its value through a core reset. The
 +synchronizer that carries the check into the ``clk_ahb`` domain is reset by the
@@ -108,7 +109,7 @@ index cb4a4ae..f4014ec 100644
  
  Table commands
  ~~~~~~~~~~~~~~
-@@ -500,6 +548,7 @@ Where requests meet
+@@ -515,6 +564,7 @@
    read's data. They change when PENDING falls.
  - Core reset while a command is pending: the command is dropped and ABORTED set.
  - AHB reset while a command is pending: the command completes.

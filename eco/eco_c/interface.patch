@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -236,8 +236,9 @@
+@@ -245,8 +245,9 @@
       - unknown session
       - upstream: no valid key of the bucket matches
     * - 7
@@ -12,7 +12,7 @@
     * - 3
       - MTU
       - downstream: the L3 length exceeds the context's MTU
-@@ -250,8 +251,15 @@
+@@ -259,8 +260,15 @@
  used.
  
  ``out_ctx`` is the downstream frame's ``in_ctx``, with or without a reason. For an
@@ -30,13 +30,14 @@
  
  Upstream rewrite
  ~~~~~~~~~~~~~~~~
-@@ -384,7 +392,8 @@
+@@ -393,8 +401,8 @@
     * - 27:14
       - MTU in bytes, compared with the L3 length
     * - 13:10
--     - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved
+-     - action: bit 0 forward, bit 1 keep tags upstream, bits 3:2 reserved and
+-       ignored
 +     - action: bit 0 forward, bit 1 keep tags upstream, bit 2 trap, bit 3
-+       reserved
++       reserved and ignored
     * - 9:0
       - reserved, written as 0
  
