@@ -124,7 +124,7 @@ a row names another run.
 | cells (sign-off's count; placed includes the spares) | about 50,000 | 55,257 synthesized, 72,503 placed | 55,314 synthesized, 72,544 placed | 55,560 synthesized, 72,805 placed | 55,272 in the recipe netlist, 72,503 placed | 55,257 synthesized, 71,826 placed | 55,257 synthesized, 74,363 placed |
 | starting utilization, floorplan stage (spares apart) | base and speed grade 46% (45.5 to 46.5); derivative its own 54.75% (54.25 to 55.25) | 46.41% | same base | same base | same base | 54.69% | 46.41% |
 | SLVT cells (own check, spares apart) | at most 28% | 0.8% (placed) | 1.7% (final layout) | 1.8% (final layout) | 1.7% (final layout) | 2.0% (placed) | 4.4% (placed) |
-| segment rate, mixed workload | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 (at the base's clocks) |
+| segment rate, mixed workload: frames of 64 to 1,518 bytes of uniform length, half upstream and half downstream, 0 to 2 tags, 85% on installed sessions and contexts, `out_ready` held high, no source pauses | at least 99.5 per 100 cycles | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 | 99.9 (at the base's clocks) |
 | alternating 72/64-byte frames | at least 99.5 per 100 cycles | 100.00 (`make check-alternating`) | not run | not run | not run | not run (same RTL as the base) | not run (same RTL as the base) |
 | lookup rate | at least 99.5 per 100 cycles | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
 | first-segment latency | at most 20 cycles | 20 | 20 | 20 | 20 | 20 | 20 |
@@ -292,6 +292,13 @@ Open:
   be judged again at global route.
 - No ECO revision exists on the derivative's outline or on the speed grade's
   layout.
+- The testbench's stall recovery check fails an `in_ready` low more than 20
+  edges after the last `out_ready` low, unless it comes right after a marked
+  segment. The specification allows up to the 21st edge, for the hole of a
+  marked segment taken into the skid entry in the cycle that an earlier
+  credited spill holds the pipeline, which comes two edges after that
+  segment. A probe simulation outside the testbench saw such lows at the 21st
+  edge; the bench's own tests have not met one. The check was not changed.
 - The reset bound's pattern `u_core_reset.release_*` also matches the tie cell
   that the layout adds under each reset synchronizer, so the delivered SDC
   files name those two cells in it. The bound has no path to them, and it was
