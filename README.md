@@ -323,9 +323,10 @@ plus OpenROAD, Verilator, Yosys and KLayout.
   bad case on ECO b's synthesis. Once the base is placed, the function
   checks, the base's checks, the two derivatives and that case run side by
   side.
-  `.ci/run` on a fresh clone of 6b69124 (release 1.3's code) with an empty
-  HOME took 504 s; on 5537f07, before the spares, 587 s (at most 9.7 GB of
-  memory in use). The credit monitor reads four signals inside the design through a probe
+  `.ci/run` on a fresh clone of 9cb7f2b with an empty HOME took 621 s, and
+  504 s on 6b69124, before the constraints check's case added ECO b's
+  synthesis; on 5537f07, before the spares, 587 s (at most 9.7 GB of memory
+  in use). The credit monitor reads four signals inside the design through a probe
   (`tb/eru_credit_probe.sv`) that only the simulator targets in `tools/` bind,
   so it does not run in the sign-off bench, which treats the design as a black box.
 - `make signoff` builds the base, the three ECO revisions, the compact
