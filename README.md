@@ -248,6 +248,14 @@ Closed:
   `make check-sdc` in every level's own checks and its bad case (ECO b's
   earlier functional file) in `make test`; ECO b's views rebuilt and its
   sign-off passed again (run r37 on a5a53df).
+- The specification's stall bound counted from named edges: the stall ends by
+  the eighth edge after `out_ready` is high again, and spills credited before
+  it can lower `in_ready` for single cycles up to the 21st edge after the last
+  `out_ready` low, derived in the plan (section on recovery after a stall).
+  Queued segments count against the spill credits, and the command bound under
+  stalls, resets, reserved and ignored bits, reason 6, READY after
+  initialization, a stopped `clk_ahb` and STATUS clears are specified
+  (commit 946899d, documents only).
 
 Open:
 
